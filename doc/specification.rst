@@ -1,0 +1,525 @@
+Slice compositor specification
+==============================
+
+The slice compositor removes fog scatter from the three range slices of a
+gated night-vision camera and fuses them into one 12-bit image. Each pixel
+beat carries three 10-bit intensities, one for each range slice. Each slice
+runs through its own lane, which estimates the haze with a dark channel,
+refines the transmission map with a guided filter and inverts the scattering.
+A fusion stage then weights the three recovered slices by local contrast and
+normalizes them into one pixel. The block runs on the pixel clock ``clk`` at
+100 MHz in IHP SG13G2 and is configured through a serial register ring on its
+own clock ``ring_clk``.
+
+You should read this document together with the interface description, which
+lists every port and every ring field with its reset value.
+
+Data flow
+---------
+
+The filter radius r is 2, so every window is 5 x 5. The lanes are identical,
+and each has three window stages followed by the recovery.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - unit
+     - work
+     - window centre
+   * - A
+     - ``dark_channel``, ``airlight_estimator``
+     - 5 x 5 minimum of I, raw transmission p, frame maximum of the dark
+       channel
+     - (x-2, y-2)
+   * - B
+     - ``box_moments``, ``coefficient_divider``
+     - box sums of I, p, I*I and I*p, coefficients a and b
+     - (x-4, y-4)
+   * - C
+     - ``coefficient_filter``, ``scatter_inverter``
+     - box sums of a and b, refined transmission q, 3 x 3 Laplacian of I,
+       recovered J
+     - (x-6, y-6)
+   * - fusion
+     - ``fusion_normalizer``
+     - weighted mean of the three J
+     - (x-6, y-6)
+
+Here (x, y) is the column and row of the newest input beat. The output
+therefore lags the input by 3r = 6 lines and 6 pixels.
+
+Frame geometry
+~~~~~~~~~~~~~~
+
+The active width W and height H are ring fields. Values below 8 act as 8 and
+values above 1024 act as 1024. A frame has H lines of W beats. Borders are
+handled by replicating the edge row or column: a window position at a column
+below 0 or above W-1 takes column 0 or W-1, and the same holds for rows.
+
+Numeric formats
+~~~~~~~~~~~~~~~
+
+All arithmetic is on integers, and every result below is exact as written.
+``floor`` rounds toward minus infinity, and ``>>>`` is an arithmetic shift
+right, which is the same as ``floor`` of the division.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - format
+     - range
+   * - intensity I
+     - unsigned, 10 bits
+     - 0 to 1023
+   * - transmission p, q and t0
+     - unsigned, 1024 stands for 1.0
+     - p: 0 to 1023
+   * - omega
+     - unsigned, 256 stands for 1.0
+     - 0 to 255
+   * - airlight A
+     - unsigned, 10 bits, intensity units
+     - 1 to 1023
+   * - coefficient a
+     - signed, 16 bits, 1024 stands for 1.0 (p units for each intensity unit)
+     - -32767 to 32767
+   * - coefficient b
+     - signed, 16 bits, p units
+     - -32768 to 32767
+   * - epsilon
+     - unsigned, 16 bits, intensity units squared
+     - 1 to 65535
+   * - weight w
+     - unsigned, 14 bits
+     - 1 to 8439
+   * - recovered J and fused pixel F
+     - unsigned, 12 bits
+     - 0 to 4095
+
+A ring field of 0 for epsilon, t0, w_min or the fixed airlight acts as 1.
+
+Stage A: dark channel and raw transmission
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The dark channel is the minimum of I over the 5 x 5 window around (x-2, y-2).
+The raw transmission is::
+
+    p = min(1023, max(0, 1024 - ((omega * dark * R) >> 18)))
+
+where R is the airlight reciprocal of the frame, ``R = floor(2**20 / A)``.
+
+Airlight
+~~~~~~~~
+
+The airlight estimator takes the maximum of the dark channel over the W x H
+window centres of a frame. The next frame in that lane uses this maximum,
+raised to at least 1, as its airlight A. The lane instead uses the fixed
+airlight from the ring (raised to at least 1) when any of these holds:
+
+* the lane's ``use_fixed`` field is 1 for that frame
+* it is the first frame that the lane processes after a pixel reset
+* the lane was disabled in the previous frame
+
+The reciprocal R is formed once per frame, by a serial divider that starts
+when the frame's first beat reaches stage A. It is ready long before it is
+needed, since no window centre of the first two input lines lies inside the
+frame.
+
+Stage B: box moments and coefficients
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Over the 5 x 5 window around (x-4, y-4), with N = 25, stage B forms the box
+sums SI, Sp, SII and SIp of I, p, I*I and I*p, and then::
+
+    num = 25 * SIp - SI * Sp
+    den = 25 * SII - SI * SI + 625 * epsilon
+    a   = sign(num) * min(32767, floor(abs(num) * 1024 / den))
+    b   = clamp((Sp * 1024 - a * SI) * 1311 >>> 25, -32768, 32767)
+
+These are the guided filter's ``a = cov / (var + epsilon)`` and
+``b = mean_p - a * mean_I`` with both the numerator and the denominator
+multiplied by 625. The constant 1311 / 2**25 stands for 1 / 25600. The limit
+on a keeps b within 16 bits for every mean intensity; without it a bright box
+beside a dark object gives b of about -15,500 p units, far outside a 12-bit
+field. den is at least 625, since 25 * SII is never less than SI * SI.
+
+Stage C: refined transmission, contrast and recovery
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Over the 5 x 5 window around (x-6, y-6), stage C forms the box sums Sa and Sb
+of a and b. With Ic the intensity at the centre::
+
+    q  = (Sa * Ic + Sb * 1024) * 1311 >>> 25
+    t  = clamp(q, max(t0, 1), 1024)
+    d  = Ic - A
+    Q  = min(4095, floor(abs(d) * 1024 / t))
+    J  = clamp(A + sign(d) * Q, 0, 4095)
+
+The local contrast is the 3 x 3 Laplacian of I around the same centre, with the
+same edge replication::
+
+    L = 8 * Ic - (sum of the eight neighbours)
+    w = abs(L) + max(w_min, 1)
+
+A is the airlight that the lane's stage A used for the same frame.
+
+Fusion
+~~~~~~
+
+With e_k the enable of lane k for the frame::
+
+    num = e0*w0*J0 + e1*w1*J1 + e2*w2*J2
+    den = e0*w0 + e1*w1 + e2*w2
+    F   = floor(num / den), or 0 when den is 0
+
+A disabled lane therefore contributes nothing. With no lane enabled, every
+output pixel is 0, and the output beats and their flags are sent as usual.
+
+Dividers
+~~~~~~~~
+
+Every full-rate divide uses ``pipeline_divider``, an unsigned restoring divider
+that retires two quotient bits a cycle and accepts an operand in every cycle.
+Its result is ``min(2**Q - 1, floor(n / d))`` for a quotient of Q bits, and
+all ones for a zero divisor. No divisor above can be zero, except in the
+fusion, where the output is then forced to 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - divide
+     - dividend bits
+     - divisor bits
+     - quotient bits
+   * - coefficient a (one a lane)
+     - 40
+     - 30
+     - 15
+   * - recovery Q (one a lane)
+     - 20
+     - 11
+     - 12
+   * - fusion F
+     - 28
+     - 16
+     - 12
+   * - airlight reciprocal R (serial, once a frame)
+     - 21
+     - 10
+     - 21
+
+Input cadence and flush
+-----------------------
+
+The input stage owns the frame geometry. It counts the column and row of each
+accepted beat and issues the beat to the lanes with its column and row. The
+output flags come from the stage C centre (x-6, y-6) and from W and H, never
+from the input flags, which only restart the counters.
+
+.. list-table:: Output flags of a beat with stage C centre (cx, cy)
+   :header-rows: 1
+
+   * - output
+     - condition
+   * - ``fused_valid``
+     - 0 <= cx <= W-1 and 0 <= cy <= H-1
+   * - ``fused_frame``
+     - valid, cx = 0 and cy = 0
+   * - ``fused_line``
+     - valid and cx = W-1
+
+Every frame therefore gives exactly W x H output beats. In a cycle without an
+output beat, ``fused_valid``, ``fused_frame``, ``fused_line`` and
+``fused_pixel`` are all 0.
+
+Flush beats and flush lines
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The last six columns and rows of a frame need input beats that the sensor
+never sends. The input stage makes them itself:
+
+* After the beat at column W-1 of every line, it issues six flush beats for
+  columns W to W+5. Flush beat k follows the last beat by k times Tb, where Tb
+  is the shortest interval between two beats of that line.
+* After line H-1, it issues six flush lines for rows H to H+5. Flush line i
+  starts (i+1) times Tl after the first beat of line H-1, where Tl is the
+  shortest line period of the frame (the interval between the first beats of
+  two consecutive lines). Each flush line has W + 6 beats, Tf apart, where Tf
+  is the shortest beat interval of the whole frame.
+
+Interval and period measurements saturate at 255 and 65535 cycles. Flush beats
+carry no intensity: the lanes replicate the edge column or row for them, and
+they never access a memory.
+
+Cadence that the sensor must keep
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Beats of a line are at least 2 cycles apart. The spacing may vary.
+* The first beat of a line comes at least (3r + 1) x Tb = 7 Tb after the last
+  beat of the line before.
+* The frame flag comes after the last flush beat of the frame before. You
+  should leave at least 64 cycles after it, so that the frame before has left
+  the pipeline before your new configuration reaches the first stage.
+
+Latency
+~~~~~~~
+
+The beat that completes the last window of output pixel (x, y) is input beat
+(x+6, y+6), or the flush beat in its place. Output pixel (x, y) leaves a fixed
+L cycles after the cycle in which that beat is on the ``pix_*`` inputs. L is at
+most 60, and the interface description gives its value.
+A flush beat counts at the cycle in which an input beat would have stood in
+its slot. L does not depend on the cadence, the configuration or the data.
+
+Faults in the input stream
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each of the faults below sets its sticky error bit. Beats are then dropped
+until the next frame flag, and the frame in progress is completed by the input
+stage itself, so every frame still leaves with W x H output beats.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - error bit
+     - effect
+   * - ``pix_line`` at a column other than W-1, or missing at column W-1
+     - ``line_error``
+     - the beat is dropped and the frame is completed
+   * - ``pix_frame`` while a frame or its flush is in progress
+     - ``frame_error``
+     - the beat is dropped, the frame is completed, and the new frame is not
+       started
+   * - a beat after line H-1 and before the next frame flag
+     - ``extra_error``
+     - the beat is dropped, and the flush goes on
+   * - a beat less than 2 cycles after the one before, or during a line's
+       flush beats
+     - ``cadence_error``
+     - the beat is dropped and the frame is completed
+
+To complete a frame, the input stage issues every remaining beat of the frame
+as a fill beat, which carries the intensities of the last accepted beat. The
+rest of the line follows the last accepted beat at the frame's shortest beat
+interval (2 cycles if none was measured), then its six flush beats. The
+remaining lines and the six flush lines start Tl apart, where Tl is the
+frame's shortest line period, or (W + 7) times the beat interval if fewer than
+two lines were measured. The first beat after reset is never an error: beats
+before the first frame flag are dropped silently.
+
+Memories
+--------
+
+Each lane owns four ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` macros, one column a
+word. Each macro is addressed by the column of the stage that owns it. A word
+is shifted on write, so that the newest row enters at one end and the oldest
+falls off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - owner
+     - word contents
+     - bits used
+   * - ``u_mem_int``
+     - stage A
+     - I rows y-1 to y-6
+     - 60
+   * - ``u_mem_trn``
+     - stage B
+     - p rows y-3 to y-6, I row y-7
+     - 50
+   * - ``u_mem_coef0``
+     - stage C
+     - a and b, rows y-5 and y-6
+     - 64
+   * - ``u_mem_coef1``
+     - stage C
+     - a and b, rows y-7 and y-8
+     - 64
+
+Stage B takes I rows y-2 to y-6 from stage A, which reads them from
+``u_mem_int`` two columns earlier and delays them. Stage C takes I rows y-5 to
+y-7 for the Laplacian, from ``u_mem_int`` and ``u_mem_trn`` through column
+delays, and a and b of row y-4 from stage B.
+
+Access schedule
+~~~~~~~~~~~~~~~
+
+* A stage reads the word of column c in the cycle in which the beat for
+  column c reaches it, and writes the updated word of column c-1 in the next
+  cycle. Beats are at least 2 cycles apart, so a macro never sees two
+  accesses in one cycle.
+* A stage accesses its macros only for columns 0 to W-1, so the 10-bit
+  address never wraps, and no word is shifted twice in one line. Flush beats
+  take their values from the window registers.
+* A stage never reads memory for its first row of a frame: the row is
+  replicated upward instead. Stale contents after a reset are therefore
+  harmless.
+* Stored values are already replicated: for a flush row, the newest entry of
+  the word is the row above.
+
+``line_memory`` wraps each macro. It registers the address, write data and
+controls, and captures ``A_DOUT`` in flip-flops with no logic between the pin
+and the flip-flop, so a read issued in one cycle gives its data two cycles
+later. It ties ``A_BM`` high, ``A_DLY`` high and the BIST inputs low.
+
+Configuration
+-------------
+
+The configuration ring is a 220-bit shift register on ``ring_clk``. Its
+layout is given in the interface description. ``ring_shift`` moves it one bit
+a cycle from ``ring_in`` toward ``ring_out``. A ``ring_update`` pulse commits
+the configuration part (bits 219 to 51) to the hold register and loads the
+status part (bits 50 to 0) from the last status snapshot.
+
+Crossing to the pixel clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The configuration crosses into the pixel domain by a request and acknowledge
+handshake of toggles. The pixel side copies the hold register into a pending
+register within 4 ``clk`` cycles of the synchronized request and then toggles
+the acknowledge. While a request is outstanding, the hold register does not
+change, and a ``ring_update`` is refused and sets ``update_refused``. The
+pixel domain applies the pending copy when it accepts the next frame flag,
+never in the middle of a frame. Each unit takes the frame's parameters when
+that frame's first beat reaches it.
+
+The status crosses back by a second pair of toggles. Whenever no status
+transfer is outstanding, the pixel side takes a snapshot of the status and
+toggles its request. The ring side copies the snapshot and acknowledges.
+Only the four toggles pass through synchronizers; the held words are sampled
+only while they are stable.
+
+Status
+~~~~~~
+
+The status holds each lane's airlight in use (the A of its last started
+frame), the count of frames accepted (16 bits, wrapping) and the sticky error
+bits. The pixel-domain errors are cleared when a configuration with
+``clear_errors`` set is applied. ``update_refused`` is cleared when a
+``ring_update`` with ``clear_errors`` set in the ring is accepted, and by a
+ring reset.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - what it clears
+     - what it keeps
+   * - ``rst_n`` alone
+     - 8 ``clk`` cycles, with ``clk`` running
+     - the pipeline, the input stage, the active configuration, status and
+       errors of the pixel domain
+     - the pending copy, the handshake toggles and their synchronizers
+   * - ``ring_rst_n`` alone
+     - 4 ``ring_clk`` cycles, with ``ring_clk`` running
+     - the ring register (to its defaults), ``update_refused`` and the ring's
+       status copy
+     - the hold register, the handshake toggles and their synchronizers
+   * - both together
+     - both low at once for 8 ``clk`` and 4 ``ring_clk`` cycles
+     - everything, the pending copy and hold register to the defaults
+     -
+
+``rst_n`` is asserted asynchronously and released through a
+``reset_synchronizer``. While it is asserted, and until the first frame flag
+after it, input beats are dropped and ``fused_valid`` stays low. After
+``rst_n`` alone, the pixel domain applies the pending copy before it accepts a
+frame, and every lane uses its fixed airlight for the first frame.
+
+``ring_rst_n`` reaches the ring through a two-stage ``synchronizer`` and acts
+synchronously. A ring reset that falls during a commit therefore either lets
+the commit finish or blocks it whole, and never leaves a partial
+configuration in the hold register. From the second ``ring_clk`` edge after
+``ring_rst_n`` falls to the second edge after it rises, ``ring_shift`` and
+``ring_update`` are ignored. The pixel domain keeps running on its
+configuration.
+
+The handshake toggles, their synchronizers, the hold register and the pending
+copy are reset only when both resets are asserted together. A reset of one
+domain alone therefore leaves both handshakes in step and never makes a false
+toggle. A transfer that is outstanding at a reset of either domain alone
+completes after that reset ends.
+
+Clocks, power and test
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``clk``
+     - ``ring_clk``
+     - ``scan_en``, ``scan_mode``
+   * - ``func``
+     - 10 ns
+     - 40 ns
+     - 0
+   * - ``shift``
+     - 50 ns
+     - 50 ns
+     - 1
+
+The clocks are asynchronous. The pixel clock enters at the centre of the south
+edge and feeds a balanced east-west spine along the logic band. Every lane
+gates its pipeline and window registers through ``clock_gate``
+(``sg13g2_slgcp_1``, with its test enable on ``scan_en``), enabled by the
+valid bits of the stage and the lane's enable. The valid bits are never gated,
+and a disabled lane stays gated. The macros' clock pins are taken from the tree
+1.0 to 1.3 ns (slow corner) ahead of the registers in their lane: the macro's
+clock-to-output is up to 7.58 ns, and its input hold up to 1.38 ns.
+
+Full scan replaces every flip-flop. There are eight balanced chains on
+``clk``, stitched by location, and one chain on ``ring_clk``. No chain ends on
+the first stage of a synchronizer. Until stitching, ``scan_out`` is tied low.
+
+The power grid has Metal1 rails, TopMetal1 straps over the whole block, which
+are also its supply pins, and Metal5 straps over the macros that cross their
+Metal4 supply pins. TopMetal2 is left to the top level. Signals route on
+Metal1 to Metal5. The static drop must stay within 3% on each rail.
+
+Floorplan
+---------
+
+The block is a strip about four times as long as it is tall. The twelve macros
+form two rows of six along the north and south edges, pins facing the logic
+band between them. The north row is placed R0 and the south row MX. Lane k owns
+macro columns 2k and 2k+1 from the west, with ``u_mem_int`` north and
+``u_mem_trn`` south in the first column, and ``u_mem_coef0`` north and
+``u_mem_coef1`` south in the second. The input enters at lane 0 on the west
+edge, and the fusion sits at the east end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+   * - macro
+     - 784.48 x 336.46 um, 0.264 mm2, 3.17 mm2 for twelve
+   * - standard cells after scan
+     - about 0.8 mm2 (estimate until RTL freeze)
+   * - core at 52% utilization
+     - about 7.6 mm2, near 5.5 mm by 1.38 mm
+   * - logic band
+     - about 0.65 mm between the macro rows, with 40 um halos
+   * - channels between macro columns
+     - at least 80 um
+   * - west channel
+     - at least 100 um, for the ring and scan ports
+
+Six macro columns of 784.48 um with five 80 um channels and the 100 um west
+channel take 5.21 mm, which leaves room at the east end for the fusion. Two
+macro rows of 336.46 um and the 0.65 mm band give 1.32 mm, and the halos
+bring the core to about 1.38 mm. The channel between the first and second
+north-row macros is kept clear of dense logic, with its Metal2 and Metal4
+tracks open, so that the interface ECO can bring the fused output to the north
+edge there.

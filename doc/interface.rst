@@ -156,8 +156,8 @@ Configuration ring
 The ring is a 220-bit register R. In a cycle with ``ring_shift`` high and
 ``ring_update`` low, R becomes ``{ring_in, R[219:1]}``. ``ring_out`` is R[0]
 at all times, so the first bit that you shift in leaves first once 220 more
-bits follow it. To write a configuration, you shift in 220 bits, last bit
-first (bit 219 first, bit 0 last), and pulse ``ring_update`` for one cycle.
+bits follow it. To write a configuration, you shift in 220 bits, bit 0 first
+and bit 219 last, and pulse ``ring_update`` for one cycle.
 
 In a cycle with ``ring_update`` high, R does not shift. If no configuration
 transfer is outstanding, R[219:51] is committed to the hold register and a
@@ -275,8 +275,9 @@ Where requests meet
    * - two configurations committed within one frame
      - the later one that was accepted is applied at the next frame flag
    * - a configuration arriving in the cycle of a frame flag
-     - applied at that frame flag if its pending copy was complete in the
-       cycle before, else at the next one
+     - applied at that frame flag if the pending copy was complete by the
+       ``clk`` edge that ends the cycle after the flag's pin cycle, else at
+       the next frame flag
    * - ``pix_frame`` during a frame or its flush
      - dropped, ``frame_error``, the frame completed by the input stage
    * - beats beyond line H-1

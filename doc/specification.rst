@@ -259,8 +259,9 @@ Cadence that the sensor must keep
 * Beats of a line are at least 2 cycles apart. The spacing may vary.
 * The first beat of a line comes at least (3r + 1) x Tb = 7 Tb after the last
   beat of the line before.
-* The frame flag comes after the last flush beat of the frame before. You
-  should leave at least 64 cycles after it, so that the frame before has left
+* The frame flag comes at least 2 cycles after the last flush beat of the
+  frame before, or it is a ``frame_error``. You should leave at least 64
+  cycles after that beat, so that the frame before has left
   the pipeline before your new configuration reaches the first stage.
 
 Latency
@@ -302,13 +303,24 @@ stage itself, so every frame still leaves with W x H output beats.
      - the beat is dropped and the frame is completed
 
 To complete a frame, the input stage issues every remaining beat of the frame
-as a fill beat, which carries the intensities of the last accepted beat. The
-rest of the line follows the last accepted beat at the frame's shortest beat
-interval (2 cycles if none was measured), then its six flush beats. The
-remaining lines and the six flush lines start Tl apart, where Tl is the
-frame's shortest line period, or (W + 7) times the beat interval if fewer than
-two lines were measured. The first beat after reset is never an error: beats
-before the first frame flag are dropped silently.
+as a fill beat, which carries the intensities of the last accepted beat (0 if
+no beat was accepted since reset). The first fill beat goes at the later of
+the last accepted beat plus Tf and the faulty beat's own cycle. The rest of the
+line follows at Tf, then its six flush beats. Each remaining line, and each
+flush line, starts at the later of the previous line's start plus Tl and the
+last issued beat plus Tf. Here Tf is the shortest interval between two real
+beats of one line in the frame (2 if none was measured), and Tl is the frame's
+shortest line period, or (W + 7) times Tf (saturating at 65535) if fewer than
+two line starts were accepted. Flush beats already under way when a fault
+arrives keep their line's Tb. A beat during the flush beats of line H-1 is an
+``extra_error``.
+
+After a fault, further beats are dropped silently, except a frame flag that
+arrives before the frame is complete, which sets ``frame_error``. A frame flag
+that also carries ``pix_line`` starts the frame (it is counted and takes the
+configuration), sets ``line_error``, is dropped, and the frame is completed
+from (0, 0). The first beat after reset is never an error: beats before the
+first frame flag are dropped silently.
 
 Memories
 --------
@@ -426,7 +438,8 @@ Resets
        status copy
      - the hold register, the handshake toggles and their synchronizers
    * - both together
-     - both low at once for 8 ``clk`` and 4 ``ring_clk`` cycles
+     - both low at once for 8 ``clk`` and 4 ``ring_clk`` cycles; any overlap
+       of the two must last that long
      - everything, the pending copy and hold register to the defaults
      -
 
@@ -439,7 +452,7 @@ frame, and every lane uses its fixed airlight for the first frame.
 ``ring_rst_n`` reaches the ring through a two-stage ``synchronizer`` and acts
 synchronously. A ring reset that falls during a commit therefore either lets
 the commit finish or blocks it whole, and never leaves a partial
-configuration in the hold register. From the second ``ring_clk`` edge after
+configuration in the hold register. From the third ``ring_clk`` edge after
 ``ring_rst_n`` falls to the second edge after it rises, ``ring_shift`` and
 ``ring_update`` are ignored. The pixel domain keeps running on its
 configuration.

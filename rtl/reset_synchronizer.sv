@@ -1,0 +1,28 @@
+// Reset synchronizer
+
+module reset_synchronizer (
+  input  logic clk,
+  input  logic reset_in_n,
+  input  logic test_mode,
+  output logic reset_out_n
+);
+
+  logic first_stage;
+  logic second_stage;
+
+  // Assert at once, release on the second edge
+  always_ff @(posedge clk or negedge reset_in_n) begin
+    if (!reset_in_n) begin
+      first_stage <= 1'b0;
+      second_stage <= 1'b0;
+    end else begin
+      first_stage <= 1'b1;
+      second_stage <= first_stage;
+    end
+  end
+
+  // The pin drives the reset directly in test mode, so that scan shift
+  // through these two flip-flops never resets the rest of the domain.
+  assign reset_out_n = test_mode ? reset_in_n : second_stage;
+
+endmodule

@@ -22,26 +22,50 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 10, "target_ns": 10},
-    {"port": "ring_clk", "period_ns": 40, "target_ns": 40}
+    {
+      "port": "clk",
+      "period_ns": 10,
+      "target_ns": 10
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 40,
+      "target_ns": 40
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "ring_rst_n", "active": "low", "sync": false}
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "slice_compositor_tb",
-    "files": ["tb/slice_compositor_tb.sv"],
+    "files": [
+      "tb/slice_compositor_tb.sv"
+    ],
     "inc": [],
-    "data": [],
-    "seconds": 40,
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 12,
+    "defines": [
+      "FUNCTIONAL"
+    ],
     "plusargs": [
       "+test=workload",
-      "+test=geometry",
       "+test=cadence",
       "+test=uneven",
       "+test=ring",
       "+test=resets",
+      "+test=sweep_both",
+      "+test=sweep_alone",
       "+test=blanking",
       "+test=faults",
       "+test=lanes",
@@ -51,12 +75,20 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/compositor_model.py",
-  "macros": ["RM_IHPSG13_1P_1024x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
   "flow": {
     "config": "flow/settings.tcl",
-    "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]
+    "sdc": [
+      "constraints/func.sdc",
+      "constraints/shift.sdc"
+    ]
   },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

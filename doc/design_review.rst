@@ -28,7 +28,7 @@ First review
        and W, H. The input flags only restart the counters.
      - Bench, every run: each output frame has exactly W x H beats, one frame
        flag at (0, 0) and a line flag at column W-1 of each row
-       (``test=geometry``).
+       (every run).
    * - 2
      - Flush beats and lines ran at the two-cycle rate, so the last rows and
        columns left early and the top level's fixed offset broke.
@@ -52,8 +52,9 @@ First review
      - serious
      - The toggles, their synchronizers, the hold register and the pending
        copy are reset only by both resets together.
-     - Bench ``test=resets``: each reset alone in mid-handshake and in
-       mid-frame, both together, and an access in the first cycle after each.
+     - Bench ``test=resets``, ``test=sweep_both`` and ``test=sweep_alone``:
+       each reset alone in mid-handshake and in mid-frame, both together, and
+       an access in the first cycle after each.
    * - 5
      - At minimum blanking the last pixels of a frame used the next frame's
        airlight.
@@ -141,7 +142,8 @@ Second review
        two-stage synchronizer, and the hold register is cleared only by both
        resets. The pixel side of the handshake acts on a synchronously
        asserted reset too.
-     - Bench ``test=resets``: a ring reset in each cycle of a transfer.
+     - Bench ``test=sweep_alone`` and ``test=sweep_both``: a ring reset in
+       each cycle of a transfer.
    * - 15
      - Twelve bits could not hold b: a bright box beside a dark object gives b
        of about -15,500 p units.

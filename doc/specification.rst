@@ -454,8 +454,10 @@ synchronously. A ring reset that falls during a commit therefore either lets
 the commit finish or blocks it whole, and never leaves a partial
 configuration in the hold register. From the third ``ring_clk`` edge after
 ``ring_rst_n`` falls to the second edge after it rises, ``ring_shift`` and
-``ring_update`` are ignored. The pixel domain keeps running on its
-configuration.
+``ring_update`` are ignored. After both resets together the ring acts
+from the fifth ``ring_clk`` edge after ``ring_rst_n`` rises, because the
+synchronizer of ``ring_rst_n`` is itself held by the joint reset. The pixel
+domain keeps running on its configuration.
 
 The handshake toggles, their synchronizers, the hold register and the pending
 copy are reset only when both resets are asserted together. A reset of one

@@ -312,8 +312,9 @@ last issued beat plus Tf. Here Tf is the shortest interval between two real
 beats of one line in the frame (2 if none was measured), and Tl is the frame's
 shortest line period, or (W + 7) times Tf (saturating at 65535) if fewer than
 two line starts were accepted. Flush beats already under way when a fault
-arrives keep their line's Tb. A beat during the flush beats of line H-1 is an
-``extra_error``.
+arrives keep their line's Tb, and a line whose first beat is the faulty one
+starts by the line rule above. A beat during the flush beats of line H-1 is
+an ``extra_error``.
 
 After a fault, further beats are dropped silently, except a frame flag that
 arrives before the frame is complete, which sets ``frame_error``. A frame flag

@@ -334,7 +334,6 @@ class Frame:
         self.row = 0
         self.column = 0
         self.last_cycle = None
-        self.last_values = None
         self.complete = False
         self.errors = 0
         self.filled = False
@@ -344,7 +343,7 @@ class Frame:
 
     def shortest_line(self):
         if len(self.line_starts) < 2:
-            return (self.width + 7) * self.shortest_beat()
+            return min(65535, (self.width + 7) * self.shortest_beat())
         return min(65535, min(b - a for a, b in zip(self.line_starts, self.line_starts[1:])))
 
     def accept(self, cycle, values):
@@ -359,7 +358,6 @@ class Frame:
         self.slots[self.row, self.column] = cycle
         self.images[:, self.row, self.column] = values
         self.last_cycle = cycle
-        self.last_values = values
         self.column += 1
         if self.column == self.width:
             self.flush_line(self.row, self.line_short[-1])
@@ -384,34 +382,62 @@ class Frame:
         self.busy_until = int(self.slots[self.height + FLUSH - 1, self.width + FLUSH - 1])
         self.complete = True
 
-    def fill(self):
+    def fill(self, fault_cycle, values, last_accepted):
         # Complete the frame with fill beats after a fault
         self.filled = True
         interval = self.shortest_beat()
         period = self.shortest_line()
-        values = self.last_values
+        width = self.width
+        line_start = None
+        last_issued = None
+
+        # Rest of the faulted line
         if self.column > 0:
-            cycle = self.last_cycle
-            for column in range(self.column, self.width):
-                cycle += interval
+            cycle = max(self.last_cycle + interval, fault_cycle)
+            for column in range(self.column, width):
                 self.slots[self.row, column] = cycle
                 self.images[:, self.row, column] = values
+                cycle += interval
             self.flush_line(self.row, interval)
+            line_start = int(self.slots[self.row, 0])
+            last_issued = int(self.slots[self.row, width + FLUSH - 1])
             self.row += 1
-        for row in range(self.row, self.height):
-            line_start = self.slots[row - 1, 0] + period
-            for column in range(self.width):
-                self.slots[row, column] = line_start + column * interval
-                self.images[:, row, column] = values
-            self.flush_line(row, interval)
+            first_start = None
+        elif self.row > 0:
+            # Fault on the first beat of a line
+            previous_start = int(self.slots[self.row - 1, 0])
+            previous_last = int(self.slots[self.row - 1, width + FLUSH - 1])
+            line_rule = max(previous_start + period, previous_last + interval)
+            first_rule = max(self.last_cycle + interval, fault_cycle)
+            if fault_cycle > previous_last and line_rule != first_rule:
+                raise Ambiguous('first fill beat at %d or %d after the fault at cycle %d'
+                                % (first_rule, line_rule, fault_cycle))
+            first_start = line_rule
+        else:
+            # Fault on the frame flag itself
+            first_start = fault_cycle
+            if last_accepted is not None:
+                first_start = max(last_accepted + interval, fault_cycle)
+
+        # Remaining lines, then the flush lines
+        for row in range(self.row, self.height + FLUSH):
+            if first_start is not None:
+                start = first_start
+                first_start = None
+            else:
+                start = max(line_start + period, last_issued + interval)
+            columns = width if row < self.height else width + FLUSH
+            for column in range(columns):
+                self.slots[row, column] = start + column * interval
+                if row < self.height:
+                    self.images[:, row, column] = values
+            if row < self.height:
+                self.flush_line(row, interval)
+            line_start = start
+            last_issued = int(self.slots[row, width + FLUSH - 1])
         self.row = self.height
         self.column = 0
-        start = self.slots[self.height - 1, 0]
-        for i in range(FLUSH):
-            line_start = start + (i + 1) * period
-            for column in range(self.width + FLUSH):
-                self.slots[self.height + i, column] = line_start + column * interval
-        self.busy_until = int(self.slots[self.height + FLUSH - 1, self.width + FLUSH - 1])
+        self.busy_until = last_issued
         self.complete = True
 
 
@@ -425,6 +451,8 @@ class PixelDomain:
         self.fixed_config = fixed_config
         self.frames = []
         self.events = []
+        self.last_cycle = None
+        self.last_values = np.zeros(3, dtype=np.int64)
 
     def pending_configs(self, cycle):
         # Configurations that a frame flag sampled in this cycle may apply
@@ -471,6 +499,8 @@ class PixelDomain:
                 frame = None
                 previous_pin = None
                 first = True
+                self.last_cycle = None
+                self.last_values = np.zeros(3, dtype=np.int64)
             if self.in_reset(cycle):
                 continue
 
@@ -485,20 +515,22 @@ class PixelDomain:
                     state = 'frame'
                     self.take(frame, cycle, flag_line, values)
                     if frame.complete:
-                        state = 'after'
+                        state = 'after' if not frame.filled else 'drop'
                 previous_pin = cycle
                 continue
 
             if flag_frame:
-                if not frame.complete or frame.busy_until >= cycle:
+                if not frame.complete or cycle - frame.busy_until < 2:
                     self.error(frame, cycle, FRAME_ERROR)
                     if not frame.complete:
-                        frame.fill()
+                        self.fill(frame, cycle)
                     state = 'drop'
                 else:
                     frame = self.start_frame(cycle, False)
                     state = 'frame'
                     self.take(frame, cycle, flag_line, values)
+                    if frame.complete:
+                        state = 'after' if not frame.filled else 'drop'
                 previous_pin = cycle
                 continue
 
@@ -528,18 +560,29 @@ class PixelDomain:
             previous_pin = cycle
             if fault:
                 self.error(frame, cycle, fault)
-                frame.fill()
+                self.fill(frame, cycle)
                 state = 'drop'
                 continue
-            frame.accept(cycle, values)
+            self.accept(frame, cycle, values)
             if frame.complete:
                 state = 'after'
         return self.frames
 
     def take(self, frame, cycle, flag_line, values):
-        if flag_line != (frame.column == frame.width - 1):
-            raise Ambiguous('misplaced line flag on the first beat of a frame at cycle %d' % cycle)
+        # Frame flag with a line flag starts the frame and faults at once
+        if flag_line:
+            self.error(frame, cycle, LINE_ERROR)
+            self.fill(frame, cycle)
+            return
+        self.accept(frame, cycle, values)
+
+    def accept(self, frame, cycle, values):
         frame.accept(cycle, values)
+        self.last_cycle = cycle
+        self.last_values = np.array(values, dtype=np.int64)
+
+    def fill(self, frame, cycle):
+        frame.fill(cycle, self.last_values, self.last_cycle)
 
     def error(self, frame, cycle, bit):
         frame.errors |= bit
@@ -678,14 +721,18 @@ class RingDomain:
         self.pixel_resets = pixel_resets
         self.both_resets = both_resets
 
-    def ignored(self, edge):
-        return any(first_ring_edge(start) + 1 <= edge <= first_ring_edge(end) + 1
-                   for start, end in self.ring_resets)
+    def joint(self, start, end):
+        return any(start <= pixel_end and pixel_start <= end
+                   for pixel_start, pixel_end in self.pixel_resets)
 
-    def settling(self, edge):
-        # The ring register reaches its defaults within three edges of the window start
-        return any(first_ring_edge(start) + 1 <= edge <= first_ring_edge(start) + 3
-                   for start, _ in self.ring_resets)
+    def ignored(self, edge):
+        # Ignored from the third edge after the fall to the second after the
+        # rise, or to the fourth after a joint reset
+        for start, end in self.ring_resets:
+            last = first_ring_edge(end) + (3 if self.joint(start, end) else 1)
+            if first_ring_edge(start) + 2 <= edge <= last:
+                return True
+        return False
 
     def ready_max(self, cycle):
         ready = cycle + READY_MAX
@@ -720,14 +767,14 @@ class RingDomain:
             next_free = first + len(steps)
             op['samples'] = []
         boths = [(first_ring_edge(start), first_ring_edge(end)) for start, end in self.both_resets]
-        last_edge = max(list(actions) + [first_ring_edge(end) + 2 for _, end in self.ring_resets] + [0])
+        last_edge = max(list(actions) + [first_ring_edge(end) + 4 for _, end in self.ring_resets] + [0])
         for edge in range(last_edge + 1):
             cycle = 4 * edge
             if any(start <= edge <= end + 1 for start, end in boths):
                 outstanding = None
             action = actions.get(edge)
             if action is not None and action[1][0] == 'shift':
-                self.ops[action[0]]['samples'].append(('unknown',) if self.settling(edge - 1) else ring[0])
+                self.ops[action[0]]['samples'].append(ring[0])
             if self.ignored(edge):
                 ring = [('value', (DEFAULT_RING >> i) & 1) for i in range(RING_BITS)]
                 refused = 0
@@ -798,8 +845,6 @@ class System:
                 if source[0] == 'value':
                     expected |= source[1] << i
                     mask |= 1 << i
-                elif source[0] == 'unknown':
-                    pass
                 else:
                     word, known = snapshots[source[1]]
                     expected |= ((word >> source[2]) & 1) << i

@@ -100,6 +100,11 @@ class Builder:
         self.ops.append(op)
         return op
 
+    def ring_op_at(self, edge, config=None, shifts=220, updates=1):
+        # Start an operation on a given ring edge
+        return self.ring_op(config, start=4 * (edge - 1) + 2, shifts=shifts, updates=updates,
+                            after_reset=True)
+
     def configure(self, config, start=None, wait=True):
         op = self.ring_op(config, start=start)
         if wait:
@@ -369,7 +374,7 @@ def resets():
     run.now = op['update_cycle'] + 60
     run.scene_frame(haze=190)
 
-    # Ring reset alone in mid-frame, then an update on the first edge after it
+    # Ring reset alone in mid-frame, then an ignored update on the first edge after it
     frame = run.scene_frame(haze=230)
     middle = frame['beats'][len(frame['beats']) // 3]['cycle']
     release = 4 * ((middle + 16) // 4) + 2
@@ -401,7 +406,7 @@ def resets():
     run.configure(base)
     run.scene_frame(haze=210)
 
-    # Shifts from the first edge after both resets, the first two are ignored
+    # Shifts from the first edge after both resets, the first four are ignored
     release = 4 * ((run.now + 40) // 4) + 2
     run.both_resets(at=release - 16)
     op = run.ring_op(base.lane(0, omega=140), start=release, after_reset=True)
@@ -426,6 +431,24 @@ def sweep_both():
         run.both_resets(at=op['update_cycle'] + offset)
         run.configure(config)
         run.scene_frame(haze=150 + 9 * offset)
+
+    # Update pairs on each side of the fifth edge after both resets rise
+    for lead in (2, 3, 4):
+        release = 4 * ((run.now + 40) // 4) + 2
+        run.both_resets(at=release - 16)
+        run.ring_op_at(first_ring_edge(release) + lead, shifts=0, updates=2)
+        run.configure(base)
+        run.scene_frame(haze=170 + 20 * lead)
+
+    # Shifts from the fourth and fifth edges after both resets
+    for lead in (3, 4):
+        release = 4 * ((run.now + 40) // 4) + 2
+        run.both_resets(at=release - 16)
+        config = base.lane(lead % 3, omega=90 + 20 * lead)
+        op = run.ring_op_at(first_ring_edge(release) + lead, config)
+        run.config = config
+        run.now = op['update_cycle'] + READY_MAX + 8
+        run.scene_frame(haze=200 + 10 * lead)
     run.configure(base)
     run.configure(base)
     return run
@@ -438,13 +461,33 @@ def sweep_alone():
     run.configure(base)
     run.scene_frame(haze=200)
 
-    # Ring reset alone from before the update edge to after the acknowledge
+    # Ring reset alone from before the update edge to after the acknowledge.
+    # Offsets -10 and -8 put the update on the third edge after the fall,
+    # so it is ignored, and -6 and -4 on the second, so it acts.
     for offset in range(-10, 22, 2):
         config = base.lane(1, omega=60 + 9 * (offset + 10))
         op = run.configure(config, wait=False)
         run.ring_reset(op['update_cycle'] + offset)
         run.now = max(op['update_cycle'] + 120, run.now)
         run.scene_frame(haze=150 + 5 * offset)
+
+    # Update pairs on each side of the third edge after the ring reset rises
+    for lead in range(4):
+        release = 4 * ((run.now + 40) // 4) + 2
+        run.ring_reset(release - 16)
+        run.ring_op_at(first_ring_edge(release) + lead, shifts=0, updates=2)
+        run.configure(base.lane(0, omega=100 + 30 * lead))
+        run.scene_frame(haze=140 + 20 * lead)
+
+    # Shifts from the second and third edges after the ring reset rises
+    for lead in (1, 2):
+        release = 4 * ((run.now + 40) // 4) + 2
+        run.ring_reset(release - 16)
+        config = base.lane(2, omega=70 + 40 * lead)
+        op = run.ring_op_at(first_ring_edge(release) + lead, config)
+        run.config = config
+        run.now = op['update_cycle'] + READY_MAX + 8
+        run.scene_frame(haze=210 + 10 * lead)
 
     # Pixel reset alone in each cycle of a transfer
     for offset in range(-1, 19):
@@ -529,6 +572,45 @@ def faults():
     run.faulted_frame(beats)
     status_round(190)
 
+    # Slow line with a late misplaced line flag: the first fill beat takes the
+    # faulty beat's cycle, and the next line waits for the fill line's flush
+    images = scene(run.rng, width, height, 240)
+    beats = []
+    cycle = run.now
+    for y, step in enumerate((2, 2, 2, 5, 2, 2, 2, 2)):
+        for x in range(width):
+            beats.append({'cycle': cycle, 'frame': int(x == 0 and y == 0),
+                          'line': int(x == width - 1 or (y == 3 and x == 5)),
+                          'values': images[:, y, x].copy()})
+            cycle += step if x < width - 1 else (FLUSH + 1) * step
+    run.faulted_frame(beats)
+    status_round(200)
+
+    # Frame flag one cycle after the last flush beat, that frame is dropped
+    run.scene_frame(haze=260, gap_after=1)
+    beats = run.frame_beats(scene(run.rng, width, height, 280), run.now)
+    run.beats.extend(beats)
+    run.now = beats[-1]['cycle'] + 200
+    status_round(170)
+
+    # Frame flag with a line flag, the frame is filled from the last beat
+    beats = plain(230)
+    beats[0]['line'] = 1
+    run.faulted_frame(beats)
+    status_round(180)
+
+    # Error in a frame under clear_errors, cleared again by the next frame flag
+    clearing = base.copy(clear_errors=1)
+    run.configure(clearing)
+    beats = plain(250)
+    beats[2 * width + 4]['line'] = 1
+    run.faulted_frame(beats)
+    run.configure(clearing)
+    run.scene_frame(haze=230)
+    run.configure(base)
+    run.scene_frame(haze=210)
+    run.configure(base)
+
     # Frame flag during the flush lines, that frame is dropped
     run.scene_frame(haze=170, gap_after=0)
     early = run.now - 5 * (2 * (width - 1) + 14)
@@ -537,6 +619,15 @@ def faults():
     run.beats.extend(beats)
     run.now = beats[-1]['cycle'] + 400
     status_round(220)
+
+    # Frame flag with a line flag as the first beat after a pixel reset, the
+    # frame is filled with zeros
+    run.pixel_reset(run.now)
+    run.wait(20)
+    beats = plain(270)
+    beats[0]['line'] = 1
+    run.faulted_frame(beats)
+    status_round(240)
     run.configure(base)
     return run
 

@@ -103,6 +103,7 @@ module input_stage
   logic fault_in_line;
   logic issue_real;
   logic issue_generated;
+  logic issue_fill_start;
   logic issue;
   logic [COLUMN_WIDTH-1:0] issue_column;
   logic [ROW_WIDTH-1:0] issue_row;
@@ -195,7 +196,10 @@ module input_stage
 
   assign issue_real = accept_beat || (accept_start && !in_line);
   assign issue_generated = generating && generated_due;
-  assign issue = issue_real || issue_generated;
+
+  // A frame flag with a line flag starts the fill in its own cycle
+  assign issue_fill_start = accept_start && in_line;
+  assign issue = issue_real || issue_generated || issue_fill_start;
 
   assign issue_column = accept_start ? '0 : column;
   assign issue_row = accept_start ? '0 : row;
@@ -264,6 +268,8 @@ module input_stage
         line_interval <= '1;
       end else if (issue_real && since_beat < line_interval) begin
         line_interval <= since_beat;
+      end else if (issue_fill_start) begin
+        line_interval <= 8'd2;
       end else if (issue_generated && column == '0) begin
         line_interval <= frame_pace;
       end else if (fault_in_line) begin

@@ -7,6 +7,7 @@
     "rtl/clock_gate.sv",
     "rtl/line_memory.sv",
     "rtl/pipeline_divider.sv",
+    "rtl/shared_divider.sv",
     "rtl/dark_channel.sv",
     "rtl/airlight_estimator.sv",
     "rtl/box_moments.sv",

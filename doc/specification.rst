@@ -180,9 +180,13 @@ output pixel is 0, and the output beats and their flags are sent as usual.
 Dividers
 ~~~~~~~~
 
-Every full-rate divide uses ``pipeline_divider``, an unsigned restoring divider
-that retires two quotient bits a cycle and accepts an operand in every cycle.
-Its result is ``min(2**Q - 1, floor(n / d))`` for a quotient of Q bits, and
+The recovery and fusion divides use ``pipeline_divider``, an unsigned
+restoring divider that retires two quotient bits a cycle and accepts an
+operand in every cycle. The coefficient divide, the widest, uses
+``shared_divider``, which takes radix-4 steps with parallel compares against
+d, 2d and 3d, and holds each operand in a stage for two cycles. It needs beats
+at least 2 cycles apart, which the input cadence guarantees, and has half the
+stages. Each divider's result is ``min(2**Q - 1, floor(n / d))`` for a quotient of Q bits, and
 all ones for a zero divisor. No divisor above can be zero, except in the
 fusion, where the output is then forced to 0.
 
@@ -378,8 +382,8 @@ Access schedule
 
 ``line_memory`` wraps each macro. It registers the address, write data and
 controls, and captures ``A_DOUT`` in flip-flops with no logic between the pin
-and the flip-flop, so a read issued in one cycle gives its data two cycles
-later. It ties ``A_BM`` high, ``A_DLY`` high and the BIST inputs low.
+and the flip-flop. Read data is therefore in those flip-flops three cycles
+after the cycle in which the read is requested. It ties ``A_BM`` high, ``A_DLY`` high and the BIST inputs low.
 
 Configuration
 -------------

@@ -1,0 +1,271 @@
+// Coefficient box sums and contrast of stage C
+
+module coefficient_filter (
+  input  logic clk,
+  input  logic reset_n,
+  input  logic [29:9] stage_clock,
+  input  logic [25:24] stage_active,
+  input  logic [8:0] phase,
+  input  logic beat_valid,
+  input  logic beat_first,
+  input  logic [10:0] cfg_width,
+  input  logic [10:0] cfg_height,
+  input  logic [29:0] laplacian_rows,
+  input  logic signed [15:0] coefficient_a,
+  input  logic signed [15:0] coefficient_b,
+  output logic memory_read,
+  output logic memory_write,
+  output logic [9:0] memory_address,
+  output logic [63:0] memory_write_data_near,
+  output logic [63:0] memory_write_data_far,
+  input  logic [63:0] memory_read_data_near,
+  input  logic [63:0] memory_read_data_far,
+  output logic signed [32:0] refined_sum,
+  output logic [9:0] centre_intensity,
+  output logic signed [14:0] laplacian
+);
+
+  // Count the beat position at this stage
+  logic [10:0] latched_width;
+  logic [10:0] latched_height;
+  logic [10:0] frame_width;
+  logic [10:0] frame_height;
+  logic [10:0] next_column;
+  logic [10:0] next_row;
+  logic [10:0] column;
+  logic [10:0] row;
+
+  assign column = beat_first ? 11'd0 : next_column;
+  assign row = beat_first ? 11'd0 : next_row;
+  assign frame_width = beat_first ? cfg_width : latched_width;
+  assign frame_height = beat_first ? cfg_height : latched_height;
+
+  always_ff @(posedge clk) begin
+    if (beat_valid && beat_first) begin
+      latched_width <= cfg_width;
+      latched_height <= cfg_height;
+    end
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      next_column <= 11'd0;
+      next_row <= 11'd0;
+    end else if (beat_valid) begin
+      if ({1'b0, column} == {1'b0, frame_width} + 12'd5) begin
+        next_column <= 11'd0;
+        next_row <= row + 11'd1;
+      end else begin
+        next_column <= column + 11'd1;
+        next_row <= row;
+      end
+    end
+  end
+
+  // Place the stage C column, four behind the beat
+  logic [11:0] width_limit;
+  logic [11:0] height_limit;
+  logic read_column;
+  logic write_pending;
+  logic [9:0] write_address;
+  assign width_limit = {1'b0, frame_width} + 12'd4;
+  assign height_limit = {1'b0, frame_height} + 12'd4;
+  assign read_column = column >= 11'd4 && {1'b0, column} < width_limit && row >= 11'd5;
+
+  always_ff @(posedge stage_clock[24]) begin
+    write_pending <= column >= 11'd5 && {1'b0, column} <= width_limit && row >= 11'd4;
+    write_address <= column[9:0] - 10'd5;
+  end
+
+  // Carry flags, a and b to the stage
+  // The column register for a and b holds on flush beats, so the last
+  // column repeats.
+  for (genvar k = 25; k <= 27; k++) begin : cycle
+    logic row_zero;
+    logic row_inside;
+    logic column_zero;
+    logic flush;
+    logic [31:0] coefficients;
+
+    if (k == 25) begin : gen_load
+      always_ff @(posedge stage_clock[24]) begin
+        row_zero <= row == 11'd4;
+        row_inside <= {1'b0, row} < height_limit;
+        column_zero <= column == 11'd4;
+        flush <= {1'b0, column} >= width_limit;
+        coefficients <= {coefficient_b, coefficient_a};
+      end
+    end else begin : gen_shift
+      always_ff @(posedge stage_clock[k-1]) begin
+        row_zero <= cycle[k-1].row_zero;
+        row_inside <= cycle[k-1].row_inside;
+        column_zero <= cycle[k-1].column_zero;
+        flush <= cycle[k-1].flush;
+        if (k != 27 || !cycle[k-1].flush) begin
+          coefficients <= cycle[k-1].coefficients;
+        end
+      end
+    end
+  end
+
+  // Read when b arrives, write the previous column a cycle later
+  logic [31:0] newest;
+
+  assign memory_read = stage_active[24] && read_column;
+  assign memory_write = stage_active[25] && write_pending;
+  assign memory_address = memory_write ? write_address : 10'(column[9:0] - 10'd4);
+  assign newest = cycle[25].row_inside ? cycle[26].coefficients : memory_read_data_near[31:0];
+
+  always_comb begin
+    if (cycle[25].row_zero) begin
+      memory_write_data_near = {2{cycle[26].coefficients}};
+      memory_write_data_far = {2{cycle[26].coefficients}};
+    end else begin
+      memory_write_data_near = {memory_read_data_near[31:0], newest};
+      memory_write_data_far = {memory_read_data_far[31:0], memory_read_data_near[63:32]};
+    end
+  end
+
+  // Form the columns of rows y-4 to y-8
+  logic [31:0] stored [4];
+  logic signed [15:0] column_a [5];
+  logic signed [15:0] column_b [5];
+  logic [31:0] entry;
+
+  assign stored[0] = memory_read_data_near[31:0];
+  assign stored[1] = memory_read_data_near[63:32];
+  assign stored[2] = memory_read_data_far[31:0];
+  assign stored[3] = memory_read_data_far[63:32];
+
+  // Copy the row and column flags for each window column
+  // These flags select every window bit, so they are held in separate
+  // registers to keep each fanout small. The keep attribute stops their merge.
+  logic [4:1] zero_row;
+  logic [3:1] zero_column;
+  logic zero_laplacian;
+
+  for (genvar k = 1; k <= 4; k++) begin : flag_copy
+    (* keep *) always_ff @(posedge stage_clock[26]) begin
+      zero_row[k] <= cycle[26].row_zero;
+    end
+
+    if (k < 4) begin : gen_column
+      (* keep *) always_ff @(posedge stage_clock[26]) begin
+        zero_column[k] <= cycle[26].column_zero;
+      end
+    end
+  end
+
+  (* keep *) always_ff @(posedge stage_clock[26]) begin
+    zero_laplacian <= cycle[26].column_zero;
+  end
+
+  always_comb begin
+    entry = cycle[27].row_inside ? cycle[27].coefficients : stored[0];
+    column_a[0] = entry[15:0];
+    column_b[0] = entry[31:16];
+    for (int k = 1; k < 5; k++) begin
+      entry = zero_row[k] ? cycle[27].coefficients : stored[k-1];
+      column_a[k] = entry[15:0];
+      column_b[k] = entry[31:16];
+    end
+  end
+
+  // Sum the a box in cycle 27 and the b box in cycle 28
+  logic signed [15:0] column_term [5];
+  logic signed [18:0] window_term [4];
+  logic signed [18:0] column_sum;
+  logic signed [20:0] box_sum;
+  logic signed [18:0] window_a [4];
+  logic signed [18:0] window_b [4];
+  logic signed [20:0] sum_a;
+  logic signed [20:0] sum_b_pipe;
+
+
+  always_comb begin
+    for (int k = 0; k < 5; k++) begin
+      column_term[k] = phase[k] ? column_a[k] : column_b[k];
+    end
+    for (int k = 0; k < 4; k++) begin
+      window_term[k] = phase[5 + k] ? window_a[k] : window_b[k];
+    end
+  end
+
+  assign column_sum = 19'(column_term[0]) + 19'(column_term[1]) + 19'(column_term[2]) + 19'(column_term[3])
+                    + 19'(column_term[4]);
+  assign box_sum = 21'(column_term[0]) + 21'(column_term[1]) + 21'(column_term[2]) + 21'(column_term[3])
+                 + 21'(column_term[4]) + 21'(window_term[0]) + 21'(window_term[1]) + 21'(window_term[2])
+                 + 21'(window_term[3]);
+
+  always_ff @(posedge stage_clock[27]) begin
+    window_a[0] <= column_sum;
+    for (int k = 1; k < 4; k++) begin
+      window_a[k] <= zero_column[k] ? column_sum : window_a[k-1];
+    end
+    sum_a <= box_sum;
+  end
+
+  always_ff @(posedge stage_clock[28]) begin
+    window_b[0] <= column_sum;
+    for (int k = 1; k < 4; k++) begin
+      window_b[k] <= zero_column[k] ? column_sum : window_b[k-1];
+    end
+    sum_b_pipe <= box_sum;
+  end
+
+  // Carry rows y-5 to y-7 to the stage
+  // Every register holds its beat for two cycles, because beats are at
+  // least two cycles apart, so one register every other cycle is enough.
+  for (genvar k = 10; k <= 26; k += 2) begin : intensity_cycle
+    logic [29:0] rows;
+
+    if (k == 10) begin : gen_load
+      always_ff @(posedge stage_clock[9]) begin
+        rows <= laplacian_rows;
+      end
+    end else begin : gen_shift
+      always_ff @(posedge stage_clock[k-1]) begin
+        rows <= intensity_cycle[k-2].rows;
+      end
+    end
+  end
+
+  // Take the Laplacian of columns x-5 to x-7
+  logic [29:0] window_intensity [3];
+  logic [13:0] neighbours;
+  logic [9:0] centre;
+
+  assign centre = window_intensity[1][19:10];
+  assign neighbours = 14'(window_intensity[0][9:0]) + 14'(window_intensity[0][19:10])
+                    + 14'(window_intensity[0][29:20]) + 14'(window_intensity[1][9:0])
+                    + 14'(window_intensity[1][29:20]) + 14'(window_intensity[2][9:0])
+                    + 14'(window_intensity[2][19:10]) + 14'(window_intensity[2][29:20]);
+
+  always_ff @(posedge stage_clock[27]) begin
+    if (zero_laplacian) begin
+      for (int k = 0; k < 3; k++) begin
+        window_intensity[k] <= intensity_cycle[26].rows;
+      end
+    end else begin
+      window_intensity[0] <= intensity_cycle[26].rows;
+      window_intensity[1] <= window_intensity[0];
+      window_intensity[2] <= window_intensity[1];
+    end
+    laplacian <= $signed({2'd0, centre, 3'd0}) - $signed({1'b0, neighbours});
+    centre_intensity <= centre;
+  end
+
+  // Multiply the a sum by the centre intensity
+  logic signed [26:0] refined_low;
+  logic signed [26:0] refined_high;
+
+  always_ff @(posedge stage_clock[28]) begin
+    refined_low <= sum_a * $signed({1'b0, centre_intensity[4:0]});
+    refined_high <= sum_a * $signed({1'b0, centre_intensity[9:5]});
+  end
+
+  always_ff @(posedge stage_clock[29]) begin
+    refined_sum <= 33'(refined_low) + (33'(refined_high) <<< 5) + (33'(sum_b_pipe) <<< 10);
+  end
+
+endmodule

@@ -49,7 +49,7 @@ module fourstate_tb;
     #200;
     rst_n = 1'b1;
     ring_rst_n = 1'b1;
-    $display("fourstate: resets released at %0t ns", $time);
+    $display("fourstate: resets released");
   end
 
   // Check control outputs after release
@@ -60,8 +60,8 @@ module fourstate_tb;
       if ((^{fused_valid, fused_frame, fused_line, fused_pixel, ring_out}) === 1'bx) begin
         failures = failures + 1;
         if (failures <= 5)
-          $display("fourstate: unknown output at %0t ns: valid=%b frame=%b line=%b pixel=%b ring_out=%b",
-                   $time, fused_valid, fused_frame, fused_line, fused_pixel, ring_out);
+          $display("fourstate: unknown output: valid=%b frame=%b line=%b pixel=%b ring_out=%b",
+                   fused_valid, fused_frame, fused_line, fused_pixel, ring_out);
       end
     end
     if (failures == 0) begin

@@ -11,7 +11,7 @@ mkdir -p "$work"
 echo "fourstate: compiling $netlist"
 iverilog -g2012 -DFUNCTIONAL -o "$work/fourstate.vvp" -s fourstate_tb \
   "$here/fourstate_tb.v" "$netlist" \
-  "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
+  "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v" \
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
 

@@ -1,0 +1,9 @@
+run,abc_script,stage,logic_cells,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
+synth_area,platform area script,synthesis,111864,,,,,,2407428,first_synthesis.rst
+synth_default,Yosys default,synthesis,91696,,,,,,1503116,first_synthesis.rst
+place_area,platform area script,global placement,111864,-0.040,-0.1,-0.626,,not run,1928690,first_synthesis.rst
+place_area,platform area script,detailed placement,111864,-0.120,-0.3,-0.624,,not run,1930445,first_synthesis.rst
+place_area,platform area script,trial global route,111864,-1.166,-29.9,-0.608,0,not run,1930445,first_synthesis.rst
+place_default,Yosys default,global placement,91696,-0.788,-4.9,-0.618,,not run,1872248,placement.rst
+place_default,Yosys default,detailed placement,91696,-0.384,-2.0,-0.623,,not run,1874364,placement.rst
+place_default,Yosys default,trial global route,91696,-1.295,-101.9,-0.611,0,not run,1874364,placement.rst

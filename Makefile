@@ -99,6 +99,7 @@ fourstate-fault: $(BUILD)/synth.v
 
 # Everything that every landing runs
 ci: function ci-flow early check-floorplan-fault fourstate fourstate-fault
-	@echo "ci: all checks passed"
+	@echo "ci: function, flow gate, early sign-off, floorplan fault, four-state and its fault"
+	@echo "6 passed, 0 failed"
 
 .PHONY: function fourstate fourstate-fault ci

@@ -81,7 +81,7 @@ Power grid
 Outline at RTL freeze
 ---------------------
 
-The placed pre-freeze design holds 1.87 mm2 of cells, so utilization is 66.4%
+The placed pre-freeze design holds 1.88 mm2 of cells, so utilization is 66.5%
 on this outline, against 52%. Cells and macros of 5.04 mm2 at 52% need a core of
 9.70 mm2, about 6.23 mm by 1.56 mm at four to one. The clock tree and hold
 repair will add to the cells, so the outline must be set from the area measured

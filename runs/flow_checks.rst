@@ -14,10 +14,9 @@ macro to MX in place (``tests/cases/flip_macro.tcl``) and expects
 
     fault: flipped u_lane0.u_mem_coef0.u_macro to MX
     check: FAIL u_lane0.u_mem_coef0.u_macro is MX, north macros must be R0
-    check: 2 failures
+    check: 1 failures
 
-The other failure is the utilization that the unflipped design misses as well.
-An earlier version of the fault moved the macro as it flipped it, and the check
+The unflipped database passes the same check. An earlier version of the fault moved the macro as it flipped it, and the check
 then also reported the lost flush edge and 480 cells within its halo.
 
 Unconnected repair buffers

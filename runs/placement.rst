@@ -1,10 +1,12 @@
 Placement of the pre-freeze RTL
 ===============================
 
-The pre-freeze RTL (91,696 logic cells, Yosys ABC script) was taken through
-``make place``, then ``make congestion``, ``make image``, ``make check-floorplan``
-and ``make early``. The run took 10.7 minutes on 8 threads from synthesis to
-detailed placement. Timing is at the slow corner with 5% derates, 0.3 ns setup
+The pre-freeze RTL with its lane units (92,067 logic cells and 13,618
+flip-flops, Yosys ABC script) was taken through ``make place``, then
+``make image``, ``make congestion``, ``make check-floorplan`` and ``make early``.
+Setup repair sizes cells and inserts no buffers (see the setup repair record).
+The run took about 11 minutes on 8 threads from synthesis to detailed
+placement. Timing is at the slow corner with 5% derates, 0.3 ns setup
 uncertainty, ideal clocks, scan cells and clock gates in, and parasitics
 estimated from placement.
 
@@ -26,20 +28,20 @@ Results
      - hold WNS (ns)
      - cell area (um2)
    * - global placement
-     - -0.788
-     - -4.9
-     - -0.618
-     - 1,872,248
+     - -0.711
+     - -3.8
+     - -0.616
+     - 1,874,901
    * - detailed placement, after setup repair
-     - -0.384
-     - -2.0
+     - -0.341
+     - -1.4
      - -0.623
-     - 1,874,364
+     - 1,876,102
    * - trial global route
-     - -1.295
-     - -101.9
-     - -0.611
-     - 1,874,364
+     - -1.361
+     - -97.4
+     - -0.612
+     - 1,876,102
 
 The hold figure is the macro input hold (``A_DIN``) against an ideal clock, which
 the macro clock advance after the tree is meant to close.
@@ -50,10 +52,8 @@ Worst paths
 Every failing endpoint is a bit of ``column_double`` in ``box_moments``::
 
     Startpoint: u_lane1.u_box_moments.cycle[9].row_zero$_DFF_P_
-    Endpoint: u_lane1.u_box_moments.column_double[20]$_DFF_P_
-       9.746   data arrival time
-       9.362   data required time
-      -0.384   slack (VIOLATED)
+    Endpoint: u_lane1.u_box_moments.column_double[21]$_DFF_P_
+    -0.341   slack (VIOLATED)
 
 .. list-table::
    :header-rows: 1
@@ -61,22 +61,22 @@ Every failing endpoint is a bit of ``column_double`` in ``box_moments``::
    * - endpoint
      - slack (ns)
      - cells on the path
-   * - ``u_lane1.u_box_moments.column_double[20]``
-     - -0.384
-     - 42
    * - ``u_lane1.u_box_moments.column_double[21]``
-     - -0.379
-     - 41
-   * - ``u_lane1.u_box_moments.column_double[22]``
-     - -0.332
+     - -0.341
      - 42
-   * - ``u_lane1.u_box_moments.column_double[11]``
-     - -0.328
-     - 49
+   * - ``u_lane1.u_box_moments.column_double[22]``
+     - -0.337
+     - 45
+   * - ``u_lane1.u_box_moments.column_double[20]``
+     - -0.237
+     - 45
+   * - ``u_lane2.u_box_moments.column_double[21]``, from ``u_lane2.transmission_read_data[3]``
+     - -0.140
+     - 37
 
 The path selects the column between fresh and stored rows (``row_zero``), forms
-five 10 by 10 bit products and sums them in one cycle. The same path in lane 0
-fails by 1.21 ns at global route. The flow does not edit RTL. Splitting the
+five 10 by 10 bit products and sums them in one cycle. The same path fails by
+1.36 ns at the trial global route, where it is still the worst. The flow does not edit RTL. Splitting the
 product sum over two stages, or registering the selected column, would remove
 this path.
 
@@ -89,7 +89,7 @@ Congestion
    * - measure
      - value
    * - RUDY, largest bin off the macros
-     - 103%
+     - 101%
    * - RUDY, top percentile
      - 86%
    * - RUDY, bins at 100% or more
@@ -99,9 +99,9 @@ Congestion
    * - global route overflow
      - 0 on every layer
    * - global route usage, Metal2 to Metal5
-     - 43%, 43%, 7%, 10%
+     - 43%, 43%, 7%, 11%
    * - global route wire length
-     - 6.74 m
+     - 6.86 m
 
 The wire density reaches its capacity only in single bins, and the pin density
 shows no hot spot. The global route confirms it with no overflow, so the band
@@ -113,7 +113,8 @@ Checks
 
 ``make early`` gave SIGNOFF PARTIAL with lock, sdc, constrained and exceptions
 passed on the placed database, in both modes. ``make check-floorplan`` passed
-every item except utilization (66.4% against 52%, see the floorplan record).
+every item and left utilization open (66.5% against the 52% that binds from
+RTL freeze, see the floorplan record).
 
 Not run
 -------

@@ -7,3 +7,8 @@ place_area,platform area script,trial global route,111864,-1.166,-29.9,-0.608,0,
 place_default,Yosys default,global placement,91696,-0.788,-4.9,-0.618,,not run,1872248,placement.rst
 place_default,Yosys default,detailed placement,91696,-0.384,-2.0,-0.623,,not run,1874364,placement.rst
 place_default,Yosys default,trial global route,91696,-1.295,-101.9,-0.611,0,not run,1874364,placement.rst
+repair_buffered,Yosys default,detailed placement,92067,-1.439,-8.8,-0.623,,not run,1877468,setup_repair.rst
+repair_none,Yosys default,detailed placement,92067,-0.812,-4.7,-0.623,,not run,1875904,setup_repair.rst
+place_sized,Yosys default,global placement,92067,-0.711,-3.8,-0.616,,not run,1874901,placement.rst
+place_sized,Yosys default,detailed placement,92067,-0.341,-1.4,-0.623,,not run,1876102,placement.rst
+place_sized,Yosys default,trial global route,92067,-1.361,-97.4,-0.612,0,not run,1876102,placement.rst

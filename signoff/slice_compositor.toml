@@ -4,8 +4,8 @@ include = "signoff/slice_compositor.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
+synth = "build/flow/synth.v"
+odb = "build/flow/7_place.odb"
 gds = "build/flow/6_final.gds"
 
 [[mode]]

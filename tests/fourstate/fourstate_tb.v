@@ -66,10 +66,10 @@ module fourstate_tb;
     end
     if (failures == 0) begin
       $display("fourstate: 200 cycles after reset, no output unknown");
-      $display("1 passed, 0 failed");
+      $display("fourstate: PASS");
     end else begin
       $display("fourstate: %0d cycles with an unknown output", failures);
-      $display("0 passed, 1 failed");
+      $display("fourstate: FAIL");
     end
     $finish;
   end

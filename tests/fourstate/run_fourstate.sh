@@ -17,4 +17,4 @@ iverilog -g2012 -DFUNCTIONAL -o "$work/fourstate.vvp" -s fourstate_tb \
 
 # Run and judge by the closing line
 vvp -n "$work/fourstate.vvp" | tee "$work/fourstate.log"
-grep -q "^1 passed, 0 failed$" "$work/fourstate.log"
+grep -q "^fourstate: PASS$" "$work/fourstate.log"

@@ -741,6 +741,14 @@ class RingDomain:
                 ready = max(ready, end + 2 + READY_MAX)
         return ready
 
+    def held_until(self, cycle):
+        # A request made during a pixel reset alone waits for its release
+        held = -1
+        for start, end in self.pixel_resets:
+            if start <= cycle <= end:
+                held = max(held, end)
+        return held
+
     def ack_cycle(self, ready):
         done = ready + ACK_MARGIN
         for start, end in self.ring_resets:
@@ -791,7 +799,7 @@ class RingDomain:
                     raise Ambiguous('status bit in the configuration part at edge %d' % edge)
                 config_bits |= ring[i][1] << i
             if outstanding is not None and cycle <= outstanding['done']:
-                if edge != outstanding['edge'] + 1:
+                if edge != outstanding['edge'] + 1 and cycle > outstanding['held']:
                     raise Ambiguous('update at ring edge %d may find a transfer outstanding' % edge)
                 refused = 1
                 accepted = False
@@ -801,7 +809,7 @@ class RingDomain:
                 commit = {'edge': edge, 'cycle': cycle, 'config': Config.from_ring(config_bits),
                           'ready_max': ready, 'op': index}
                 commits.append(commit)
-                outstanding = {'edge': edge, 'done': self.ack_cycle(ready)}
+                outstanding = {'edge': edge, 'done': self.ack_cycle(ready), 'held': self.held_until(cycle)}
                 if (config_bits >> 81) & 1:
                     refused = 0
             number = len(updates)

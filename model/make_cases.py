@@ -414,6 +414,32 @@ def resets():
     run.now = op['update_cycle'] + READY_MAX + 8
     run.scene_frame(haze=230)
     run.configure(base)
+
+    # Updates during a long pixel reset alone. The first transfer waits for
+    # the release, so the second update is refused and the first applies.
+    held = base.lane(0, omega=170).lane(2, t0=250).copy(w_min=6)
+    op = run.ring_op(held)
+    update = op['update_cycle']
+    run.pixel_reset(update - 200, length=400)
+    run.ring_op(None, start=update + 4 * 6, shifts=0, updates=1)
+    readback = run.ring_op(base)
+    run.config = held
+    run.now = update + 200 + READY_MAX + 40
+    frame = run.scene_frame(haze=240)
+    if frame['end'] + LATENCY >= readback['update_cycle']:
+        raise model.Ambiguous('frame under the held configuration overlaps the next update')
+    run.config = base
+    run.now = max(run.now, readback['update_cycle'] + READY_MAX + 8)
+    run.scene_frame(haze=200)
+
+    # Pixel reset alone early in a frame, then fixed airlights for the next
+    for offset in (3, 6, 11, 20):
+        run.scene_frame(haze=260)
+        frame = run.scene_frame(haze=320)
+        run.pixel_reset(frame['start'] + offset)
+        run.scene_frame(haze=180)
+        run.configure(base)
+    run.configure(base)
     run.configure(base)
     return run
 
@@ -715,9 +741,81 @@ def extremes():
     run.configure(base.lane(0, omega=0).lane(1, omega=255, t0=1023).lane(2, w_min=255).copy(w_min=255))
     run.scene_frame(haze=0)
     run.scene_frame(haze=900)
+
+    # Quotients of a at both sides of its limit, at 2- and 3-cycle beats
+    for config, images in limit_frames(base):
+        run.configure(config)
+        for intervals in ((2,), (3,), (3, 2)):
+            run.frame(images, intervals=intervals)
     run.configure(base)
     run.configure(base)
     return run
+
+
+LIMIT_BANDS = [(32600, 32766), (32767, 32950), (65300, 65533), (65534, 65800), (100000, 1 << 60)]
+
+
+def limit_cells(image, omega, airlight):
+    # Band, sign and column parity of each unlimited quotient of a
+    _, p = model.stage_a(image, omega, airlight)
+    _, _, numerator, denominator = model.stage_b(image, p, 0)
+    unlimited = (np.abs(numerator) * 1024) // denominator
+    columns = np.arange(image.shape[1])[np.newaxis, :] % 2
+    cells = set()
+    for band, (low, high) in enumerate(LIMIT_BANDS):
+        inside = (unlimited >= low) & (unlimited <= high)
+        for sign in (-1, 1):
+            for parity in (0, 1):
+                if (inside & (np.sign(numerator) == sign) & (columns == parity)).any():
+                    cells.add((band, sign, parity))
+    return cells
+
+
+def limit_frames(base, width=12, height=8):
+    # Search ramps with spikes until every cell is hit in some lane
+    rng = np.random.default_rng(41)
+    y, x = np.mgrid[0:height, 0:width]
+    wanted = {(band, sign, parity) for band in range(len(LIMIT_BANDS))
+              for sign in (-1, 1) for parity in (0, 1)}
+    covered = set()
+    frames = []
+    while covered != wanted and len(frames) < 6:
+        config = base.copy()
+        images = []
+        for lane_index in range(3):
+            best = None
+            for _ in range(300):
+                if rng.random() < 0.5:
+                    airlight = int(rng.integers(1, 65))
+                    omega = int(rng.integers(1, 256))
+                    slope_x, slope_y = rng.uniform(-6, 6, size=2)
+                    image = rng.uniform(0, 200) + slope_x * x + slope_y * y
+                    image = np.round(image).astype(np.int64) + rng.integers(0, 3, size=(height, width))
+                    for _ in range(rng.integers(0, 4)):
+                        image[rng.integers(0, height), rng.integers(0, width)] += int(rng.integers(-300, 300))
+                else:
+                    # Near-flat patches beside dark blobs give the largest quotients
+                    level = int(rng.integers(300, 1000))
+                    airlight = min(1023, level + int(rng.integers(-5, 30)))
+                    omega = int(rng.integers(200, 256))
+                    image = level + (rng.random((height, width)) < rng.uniform(0.05, 0.6)).astype(np.int64)
+                    for _ in range(rng.integers(1, 4)):
+                        top, left = rng.integers(0, height), rng.integers(0, width)
+                        image[top:top + rng.integers(1, 3), left:left + rng.integers(1, 3)] = int(rng.integers(0, 100))
+                image = np.clip(image, 0, 1023)
+                gain = limit_cells(image, omega, airlight) - covered
+                if best is None or len(gain) > len(best[0]):
+                    best = (gain, image, omega, airlight)
+            gain, image, omega, airlight = best
+            covered |= gain
+            images.append(image)
+            config = config.lane(lane_index, use_fixed=1, fixed_airlight=airlight, omega=omega,
+                                 epsilon=0, t0=1)
+        frames.append((config, np.array(images)))
+    if covered != wanted:
+        raise model.Ambiguous('limit search left cells %s' % sorted(wanted - covered))
+    print('extremes: %d limit frames cover %d band, sign and parity cells' % (len(frames), len(covered)))
+    return frames
 
 
 RUNS = [workload, cadence, uneven, ring, resets, sweep_both, sweep_alone, blanking,

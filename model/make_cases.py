@@ -433,7 +433,7 @@ def resets():
     run.scene_frame(haze=200)
 
     # Pixel reset alone early in a frame, then fixed airlights for the next
-    for offset in (3, 6, 11, 20):
+    for offset in (1, 2, 3, 6, 11, 20, 32, 46):
         run.scene_frame(haze=260)
         frame = run.scene_frame(haze=320)
         run.pixel_reset(frame['start'] + offset)

@@ -35,8 +35,8 @@ INPUTS_detail_place := flow/detail_place.tcl $(FLOW_COMMON) $(CONSTRAINTS)
 INPUTS_cts := flow/cts.tcl $(FLOW_COMMON) $(CONSTRAINTS)
 INPUTS_global_route := flow/global_route.tcl $(FLOW_COMMON) $(CONSTRAINTS)
 INPUTS_detail_route := flow/detail_route.tcl $(FLOW_COMMON) $(CONSTRAINTS)
-INPUTS_eco := flow/eco.tcl $(FLOW_COMMON) $(CONSTRAINTS)
-INPUTS_final := flow/final.tcl $(FLOW_COMMON) $(CONSTRAINTS)
+INPUTS_eco := flow/eco.tcl flow/extract.tcl $(FLOW_COMMON) $(CONSTRAINTS)
+INPUTS_final := flow/final.tcl flow/extract.tcl $(FLOW_COMMON) $(CONSTRAINTS)
 INPUTS_gds := flow/gds.sh
 
 .PHONY: FORCE
@@ -101,12 +101,11 @@ $(BUILD)/10_grt.odb: $(BUILD)/9_cts.odb $(BUILD)/inputs/global_route.md5
 $(BUILD)/11_route.odb: $(BUILD)/10_grt.odb $(BUILD)/inputs/detail_route.md5
 	$(call stage,detail_route)
 
-# Routed timing repair, kept out of the chain to the final database
-# Its reroute does not converge yet (see runs/signoff.rst).
+# Repair on the extracted routed database
 $(BUILD)/12_eco.odb: $(BUILD)/11_route.odb $(BUILD)/inputs/eco.md5
 	$(call stage,eco)
 
-$(BUILD)/13_final.odb: $(BUILD)/11_route.odb $(BUILD)/inputs/final.md5
+$(BUILD)/13_final.odb: $(BUILD)/12_eco.odb $(BUILD)/inputs/final.md5
 	$(call stage,final)
 
 $(BUILD)/13_final.gds: $(BUILD)/13_final.odb $(BUILD)/inputs/gds.md5

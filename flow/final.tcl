@@ -1,6 +1,6 @@
 # Final database, views and reports
 source flow/common.tcl
-load_stage 11_route
+load_stage 12_eco
 set ::clock_tree_built 1
 load_constraints
 
@@ -27,8 +27,7 @@ write_verilog -include_pwr_gnd $build/13_final_power.v
 save_stage 13_final
 
 # Extract and time both corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-write_spef $build/13_final.spef
+source flow/extract.tcl
+extract_corners $build/13_final.spef
 report_timing_summary 13_final
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/13_final.electrical.rpt

@@ -17,7 +17,7 @@ read_db $build/13_final.odb
 set ::clock_tree_built 1
 set ::leave_test_controls_free 1
 read_sdc constraints/func.sdc
-read_spef $build/13_final.spef
+read_spef $build/[dict get {slow 13_final_slow.spef typ 13_final.spef fast 13_final_fast.spef} $corner]
 
 # Write the timing model
 write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
@@ -25,7 +25,7 @@ puts "views: wrote $views/${design}_$corner.lib"
 
 # Write the abstract, netlist, parasitics, constraints and pin order once
 if {$corner eq $timing_corner} {
-  file copy -force $build/13_final.v $build/13_final.spef $views
+  file copy -force $build/13_final.v $build/13_final.spef $build/13_final_slow.spef $build/13_final_fast.spef $views
   write_sdc -no_timestamp $views/$design.sdc
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
   set channel [open $views/$design.pins w]

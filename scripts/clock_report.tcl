@@ -5,8 +5,13 @@ read_db $::env(CLOCK_DB)
 set ::clock_tree_built 1
 load_constraints
 if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
-  foreach corner [dict keys $corners] { read_spef -corner $corner $::env(CLOCK_SPEF) }
-  set parasitics "extracted ($::env(CLOCK_SPEF))"
+  # Each corner reads its own scaled copy, SPEF_CORNER.spef
+  foreach corner [dict keys $corners] {
+    set spef [file rootname $::env(CLOCK_SPEF)]_$corner.spef
+    if {![file exists $spef]} { error "no parasitics $spef for corner $corner" }
+    read_spef -corner $corner $spef
+  }
+  set parasitics "extracted ([file rootname $::env(CLOCK_SPEF)]_CORNER.spef)"
 } else {
   estimate_parasitics -placement
   set parasitics "estimated from placement"

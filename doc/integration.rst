@@ -23,8 +23,11 @@ from the final database.
      - abstract with pins and obstructions of Metal1 to TopMetal1
    * - ``slice_compositor_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - timing models, each written in a session with that corner alone
-   * - ``13_final.v``, ``13_final.spef``
-     - netlist and parasitics
+   * - ``13_final.v``
+     - netlist
+   * - ``13_final.spef``, ``13_final_slow.spef``, ``13_final_fast.spef``
+     - parasitics at typical, and with the capacitance scaled by 1.12 for
+       slow and 0.88 for fast, as each timing view was written
    * - ``slice_compositor.sdc``
      - functional constraints as the block was closed
    * - ``slice_compositor.pins``
@@ -40,7 +43,7 @@ the south edge, and the ring and scan ports at its west end, on Metal2.
 The port budgets of the specification count from the mean clock arrival at
 the block's registers, so the block's insertion delay is common to both ends
 of a port path. At the top level, balance your registers against that mean
-(about 3.5 ns at slow and 1.8 ns at fast on the pixel clock, see the clock
+(about 3.0 ns at slow and 1.3 ns at fast on the pixel clock, see the clock
 report of ``make signoff``). The macros inside are clocked 1.0 to 1.3 ns
 (slow) ahead of their lane's registers by design.
 

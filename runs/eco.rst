@@ -89,8 +89,8 @@ flow of commit 67c807d on 8 threads; its stages up to ``11_route`` gave the
 same figures as the frozen run. ``flow/eco.tcl`` then ran on its
 ``11_route.odb`` (42 minutes): 3 chain buffers resized, 2 ports buffered,
 14 leaf buffers, 34 buffers from ``repair_design``, 95 hold buffers and one
-address driver sized up, 145 cells in all; the reroute and one antenna round
-ended with no router violation and no antenna miss. ``signoff`` figures,
+address driver sized up, 145 cells in all. The reroute ended with no router violation;
+one antenna round took 8 nets to none with 14 diodes. ``signoff`` figures,
 before on the frozen run and after on this run:
 
 .. list-table::

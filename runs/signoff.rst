@@ -4,7 +4,11 @@ Sign-off of the frozen design
 The frozen RTL (commit abc1518, 92,577 logic cells; 92,565 by the count of
 ``signoff``) was built from an empty build folder to GDS with the flow of commit 67c807d on 8 threads: synthesis
 to detailed routing in 65 minutes, the repair stage on the routed database
-(``12_eco``, ``runs/eco.rst``) in 42, and the final stage and GDS in 6. Then
+(``12_eco``, ``runs/eco.rst``) in 42, and the final stage and GDS in 6. The
+repair stage ran as the Makefile's command (``flow/eco.tcl``, 8 threads) in a
+folder of its own on this run's ``11_route.odb``, and its database, SPEFs,
+reports and log were placed in the build folder with the stage's input stamp;
+``make`` then built the final stage and GDS from them. Then
 ``signoff run signoff/slice_compositor.toml --record`` judged every check in
 both modes at the slow, typical and fast corners (25 minutes), and
 ``make signoff`` ran the project's own scripts on the same database.

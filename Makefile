@@ -17,7 +17,7 @@ export FLOW_THREADS
 OPENROAD := openroad -no_init -exit -threads $(FLOW_THREADS)
 stage = mkdir -p $(BUILD)/logs && $(OPENROAD) -log $(BUILD)/logs/$(1).log flow/$(1).tcl
 
-.PHONY: synth floorplan macros pins scan pdn global-place stitch place cts global-route route eco final gds image congestion \
+.PHONY: synth floorplan macros pins scan pdn global-place stitch place cts global-route route repair final gds image congestion \
   check-floorplan check-floorplan-fault ci-flow early clean-flow
 
 # Content of each stage's own inputs
@@ -35,7 +35,7 @@ INPUTS_detail_place := flow/detail_place.tcl $(FLOW_COMMON) $(CONSTRAINTS)
 INPUTS_cts := flow/cts.tcl $(FLOW_COMMON) $(CONSTRAINTS)
 INPUTS_global_route := flow/global_route.tcl $(FLOW_COMMON) $(CONSTRAINTS)
 INPUTS_detail_route := flow/detail_route.tcl $(FLOW_COMMON) $(CONSTRAINTS)
-INPUTS_eco := flow/eco.tcl flow/extract.tcl $(FLOW_COMMON) $(CONSTRAINTS)
+INPUTS_repair := flow/repair.tcl flow/extract.tcl $(FLOW_COMMON) $(CONSTRAINTS)
 INPUTS_final := flow/final.tcl flow/extract.tcl $(FLOW_COMMON) $(CONSTRAINTS)
 INPUTS_gds := flow/gds.sh
 
@@ -60,7 +60,7 @@ place: $(BUILD)/8_place.odb
 cts: $(BUILD)/9_cts.odb
 global-route: $(BUILD)/10_grt.odb
 route: $(BUILD)/11_route.odb
-eco: $(BUILD)/12_eco.odb
+repair: $(BUILD)/12_repair.odb
 final: $(BUILD)/13_final.odb
 gds: $(BUILD)/13_final.gds
 
@@ -102,10 +102,10 @@ $(BUILD)/11_route.odb: $(BUILD)/10_grt.odb $(BUILD)/inputs/detail_route.md5
 	$(call stage,detail_route)
 
 # Repair on the extracted routed database
-$(BUILD)/12_eco.odb: $(BUILD)/11_route.odb $(BUILD)/inputs/eco.md5
-	$(call stage,eco)
+$(BUILD)/12_repair.odb: $(BUILD)/11_route.odb $(BUILD)/inputs/repair.md5
+	$(call stage,repair)
 
-$(BUILD)/13_final.odb: $(BUILD)/12_eco.odb $(BUILD)/inputs/final.md5
+$(BUILD)/13_final.odb: $(BUILD)/12_repair.odb $(BUILD)/inputs/final.md5
 	$(call stage,final)
 
 $(BUILD)/13_final.gds: $(BUILD)/13_final.odb $(BUILD)/inputs/gds.md5

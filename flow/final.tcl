@@ -1,6 +1,6 @@
 # Final database, views and reports
 source flow/common.tcl
-load_stage 12_eco
+load_stage 12_repair
 set ::clock_tree_built 1
 load_constraints
 

@@ -4,8 +4,8 @@ Sign-off of the frozen design
 The frozen RTL (commit abc1518, 92,577 logic cells; 92,565 by the count of
 ``signoff``) was built from an empty build folder to GDS with the flow of commit 67c807d on 8 threads: synthesis
 to detailed routing in 65 minutes, the repair stage on the routed database
-(``12_eco``, ``runs/eco.rst``) in 42, and the final stage and GDS in 6. The
-repair stage ran as the Makefile's command (``flow/eco.tcl``, 8 threads) in a
+(``12_repair``, ``runs/repair.rst``) in 42, and the final stage and GDS in 6. The
+repair stage ran as the Makefile's command (``flow/repair.tcl``, 8 threads) in a
 folder of its own on this run's ``11_route.odb``, and its database, SPEFs,
 reports and log were placed in the build folder with the stage's input stamp;
 ``make`` then built the final stage and GDS from them. Then
@@ -16,7 +16,7 @@ both modes at the slow, typical and fast corners (25 minutes), and
 
 The earlier *frozen run* (flow of commit 88ec38f, final stage on the routed
 database without repair) ended SIGNOFF OPEN with hold, macro load and clock
-slew misses; ``runs/eco.rst`` compares the two.
+slew misses; ``runs/repair.rst`` compares the two.
 
 Flow
 ----
@@ -54,7 +54,7 @@ Flow
      - 0.0
      - -0.027
      - 2,108,757
-   * - ``12_eco``, rerouted and extracted
+   * - ``12_repair``, rerouted and extracted
      - 0.353
      - 0.0
      - 0.040
@@ -66,8 +66,8 @@ Flow
      - 2,110,902
 
 The flow's figures use placement, global-route or extracted parasitics with
-the corners' capacitance scale from ``12_eco`` on. Global routing had no
-overflow. Detailed routing and the reroute of ``12_eco`` each ended with no
+the corners' capacitance scale from ``12_repair`` on. Global routing had no
+overflow. Detailed routing and the reroute of ``12_repair`` each ended with no
 router violation and no antenna miss. Utilization is 52.3% (standard cells
 2,110,902 um2 and macros 3,167,354 um2 over a core of 10,095,612 um2).
 

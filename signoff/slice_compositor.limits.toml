@@ -84,3 +84,8 @@ max = 2.0
 [[goal]]
 figure = "bench_pipeline_cycles"
 max = 60
+
+# Outline at RTL freeze: 52% utilization, about four to one
+[[goal]]
+figure = "die_area_um2"
+max = 10272300

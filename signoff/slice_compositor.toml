@@ -8,11 +8,6 @@ synth = "build/flow/synth.v"
 odb = "build/flow/13_final.odb"
 gds = "build/flow/13_final.gds"
 
-# Outline derived at RTL freeze, 52% utilization at four to one
-[[goal]]
-figure = "die_area_um2"
-max = 10272300
-
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]

@@ -22,9 +22,9 @@ set driver_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf
 
 # Extract the routed wires
 source flow/extract.tcl
-extract_corners $build/12_eco_before.spef
-report_timing_summary 12_eco_before
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/12_eco_before.electrical.rpt
+extract_corners $build/12_repair_before.spef
+report_timing_summary 12_repair_before
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/12_repair_before.electrical.rpt
 
 # Clock arrival at a pin at the timing corner, in ns
 proc pin_arrival {name} {
@@ -280,7 +280,7 @@ foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement
 set added [expr {[llength [[ord::get_db_block] getInsts]] - [dict size $masters_before]}]
 puts "flow: [llength $locked] cells held, $added cells added"
-global_route -end_incremental -congestion_report_file $reports/12_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/12_repair_congestion.rpt
 
 # Route every net again
 # The routed database reaches the macros' off-grid pins with jogs that the
@@ -298,7 +298,7 @@ foreach net [[ord::get_db_block] getNets] {
 puts "flow: removed the wires of $unrouted nets"
 filler_placement $fill_cells
 global_connect
-detailed_route -output_drc $reports/12_eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+detailed_route -output_drc $reports/12_repair_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 
 # Repair antennas and route the diodes in
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
@@ -306,15 +306,15 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas
   filler_placement $fill_cells
   global_connect
-  detailed_route -output_drc $reports/12_eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+  detailed_route -output_drc $reports/12_repair_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 }
-check_antennas -report_file $reports/12_eco.antenna.rpt
+check_antennas -report_file $reports/12_repair.antenna.rpt
 check_placement
 global_connect
 
 # Save before extraction, which drops the router's patches
 report_design_area
-save_stage 12_eco
-extract_corners $build/12_eco.spef
-report_timing_summary 12_eco
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/12_eco.electrical.rpt
+save_stage 12_repair
+extract_corners $build/12_repair.spef
+report_timing_summary 12_repair
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/12_repair.electrical.rpt

@@ -1,7 +1,7 @@
 Repair on the routed database
 =============================
 
-``flow/eco.tcl`` (stage ``12_eco``) repairs what the routed, extracted design
+``flow/repair.tcl`` (stage ``12_repair``) repairs what the routed, extracted design
 still misses, and ``flow/final.tcl`` takes its database. These runs decided
 how it works.
 
@@ -50,7 +50,7 @@ What the stage repairs
 
    * - miss in the frozen run
      - cause found
-     - repair in ``12_eco``
+     - repair in ``12_repair``
    * - hold -0.027 ns at fast on 11 scan inputs
      - hold was repaired to 0.1 ns on placement and global-route
        parasitics, and extraction took more than that from short scan paths
@@ -86,7 +86,7 @@ Figures
 
 The signed-off run rebuilt the frozen RTL from an empty build folder with the
 flow of commit 67c807d on 8 threads; its stages up to ``11_route`` gave the
-same figures as the frozen run. ``flow/eco.tcl`` then ran on its
+same figures as the frozen run. ``flow/repair.tcl`` then ran on its
 ``11_route.odb`` (42 minutes): 3 chain buffers resized, 2 ports buffered,
 14 leaf buffers, 34 buffers from ``repair_design``, 95 hold buffers and one
 address driver sized up, 145 cells in all. The reroute ended with no router violation;
@@ -98,7 +98,7 @@ before on the frozen run and after on this run:
 
    * - figure
      - frozen run
-     - after ``12_eco``
+     - after ``12_repair``
    * - setup WNS at slow
      - 0.531 ns
      - 0.353 ns

@@ -18,6 +18,7 @@ OPENROAD := openroad -no_init -exit -threads $(FLOW_THREADS)
 stage = mkdir -p $(BUILD)/logs && $(OPENROAD) -log $(BUILD)/logs/$(1).log flow/$(1).tcl
 
 .PHONY: synth floorplan macros pins scan pdn global-place stitch place cts global-route route repair final gds image congestion \
+  eco-place eco-route eco-final eco-gds eco \
   check-floorplan check-floorplan-fault ci-flow early clean-flow
 
 # Content of each stage's own inputs
@@ -38,6 +39,11 @@ INPUTS_detail_route := flow/detail_route.tcl $(FLOW_COMMON) $(CONSTRAINTS)
 INPUTS_repair := flow/repair.tcl flow/extract.tcl $(FLOW_COMMON) $(CONSTRAINTS)
 INPUTS_final := flow/final.tcl flow/extract.tcl $(FLOW_COMMON) $(CONSTRAINTS)
 INPUTS_gds := flow/gds.sh
+ECO_CONSTRAINTS := $(wildcard constraints/eco/*.sdc)
+INPUTS_eco_place := flow/eco_place.tcl flow/eco_common.tcl flow/extract.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(ECO_CONSTRAINTS)
+INPUTS_eco_route := flow/eco_route.py flow/eco_load.tcl $(FLOW_COMMON)
+INPUTS_eco_final := flow/eco_final.tcl flow/eco_common.tcl flow/extract.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(ECO_CONSTRAINTS)
+INPUTS_eco_gds := flow/gds.sh
 
 .PHONY: FORCE
 FORCE:
@@ -109,7 +115,29 @@ $(BUILD)/13_final.odb: $(BUILD)/12_repair.odb $(BUILD)/inputs/final.md5
 	$(call stage,final)
 
 $(BUILD)/13_final.gds: $(BUILD)/13_final.odb $(BUILD)/inputs/gds.md5
-	flow/gds.sh $(BUILD)
+	flow/gds.sh $(BUILD) 13_final
+
+# Interface ECO on the final database
+eco-place: $(BUILD)/14_eco_place.odb
+eco-route: $(BUILD)/15_eco_route.odb
+eco-final: $(BUILD)/16_eco_final.odb
+eco-gds: $(BUILD)/16_eco_final.gds
+eco: eco-gds
+
+$(BUILD)/14_eco_place.odb: $(BUILD)/13_final.odb $(BUILD)/inputs/eco_place.md5
+	$(call stage,eco_place)
+
+# Route in a scratch session that holds every other wire, then read the result
+$(BUILD)/15_eco_route.odb: $(BUILD)/14_eco_place.odb $(BUILD)/inputs/eco_route.md5
+	mkdir -p $(BUILD)/logs
+	openroad -python -exit -threads $(FLOW_THREADS) -log $(BUILD)/logs/eco_route.log flow/eco_route.py
+	$(call stage,eco_load)
+
+$(BUILD)/16_eco_final.odb: $(BUILD)/15_eco_route.odb $(BUILD)/inputs/eco_final.md5
+	$(call stage,eco_final)
+
+$(BUILD)/16_eco_final.gds: $(BUILD)/16_eco_final.odb $(BUILD)/inputs/eco_gds.md5
+	flow/gds.sh $(BUILD) 16_eco_final
 
 # Picture and congestion of the placed design
 image: $(BUILD)/8_place.odb
@@ -141,6 +169,16 @@ ci-flow: $(BUILD)/6_global_place.odb $(BUILD)/8_place.odb
 # Constraints and taps on the placed database
 early: $(BUILD)/8_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/8_place.odb
+	signoff validate $(ECO_CONFIG)
+	signoff run $(ECO_CONFIG) --early $(BUILD)/8_place.odb
+
+# Show that the ECO budgets bind: the base's 4.0 ns constraints fail them
+eco-budget-fault: $(BUILD)/8_place.odb
+	mkdir -p $(BUILD)/logs
+	sed -e 's|"constraints/eco/func.sdc"|"constraints/func.sdc"|' $(ECO_CONFIG) > $(BUILD)/eco_base_budgets.toml
+	! grep -F "constraints/eco/func.sdc" $(BUILD)/eco_base_budgets.toml
+	! signoff run $(BUILD)/eco_base_budgets.toml --early $(BUILD)/8_place.odb > $(BUILD)/logs/eco_base_budgets.log
+	grep -F "SIGNOFF FAIL" $(BUILD)/logs/eco_base_budgets.log
 
 clean-flow:
 	rm -rf $(BUILD)
@@ -162,13 +200,57 @@ fourstate-fault: $(BUILD)/synth.v
 power-sources: $(BUILD)/5_pdn.odb
 	SOURCES_DB=$(BUILD)/5_pdn.odb SOURCES_FILE=signoff/power_sources.toml $(OPENROAD) scripts/power_sources.tcl
 
-# Hand-off views, each corner's timing view in a session of its own
+# Hand-off views of both revisions, each corner's timing view in a session of its own
 VIEW_CORNERS := slow typ fast
-views: $(BUILD)/13_final.odb
-	for corner in $(VIEW_CORNERS); do \
-	  VIEW_CORNER=$$corner $(OPENROAD) -log $(BUILD)/logs/views_$$corner.log flow/views.tcl || exit 1; \
-	done
-	cp $(BUILD)/13_final.gds $(BUILD)/views/
+VIEW_INPUTS := flow/views.tcl flow/settings.tcl
+STA := sta -no_init -no_splash -threads $(FLOW_THREADS) -exit
+
+# Views of one revision: name, database root, constraints folder
+view_env = VIEW_REVISION=$(1) VIEW_DIR=$(BUILD)/views/$(1) VIEW_DB=$(2).odb VIEW_NETLIST=$(2).v \
+  VIEW_SPEF=$(2) VIEW_GDS=$(2).gds
+define write_views
+mkdir -p $(BUILD)/logs $(BUILD)/views/$(1)
+for corner in $(VIEW_CORNERS); do \
+  $(call view_env,$(1),$(2)) VIEW_MODE=func VIEW_SDC=$(3)/func.sdc VIEW_CORNER=$$corner \
+  $(OPENROAD) -log $(BUILD)/logs/views_$(1)_$$corner.log flow/views.tcl || exit 1; \
+done
+$(call view_env,$(1),$(2)) VIEW_MODE=shift VIEW_SDC=$(3)/shift.sdc VIEW_CORNER=slow \
+  $(OPENROAD) -log $(BUILD)/logs/views_$(1)_shift.log flow/views.tcl
+endef
+
+views: views-base views-eco
+views-base: $(BUILD)/views/base/slice_compositor_shift.sdc
+views-eco: $(BUILD)/views/eco/slice_compositor_shift.sdc
+
+$(BUILD)/views/base/slice_compositor_shift.sdc: $(BUILD)/13_final.odb $(BUILD)/13_final.gds $(VIEW_INPUTS) $(CONSTRAINTS)
+	$(call write_views,base,$(BUILD)/13_final,constraints)
+
+$(BUILD)/views/eco/slice_compositor_shift.sdc: $(BUILD)/16_eco_final.odb $(BUILD)/16_eco_final.gds $(VIEW_INPUTS) \
+  $(CONSTRAINTS) $(ECO_CONSTRAINTS)
+	$(call write_views,eco,$(BUILD)/16_eco_final,constraints/eco)
+
+# Views against their database and static timing
+check_views = status=0; \
+  CHECK_VIEWS=$(BUILD)/views/$(1) CHECK_REVISION=$(1) $(OPENROAD) scripts/check_views.tcl || status=1; \
+  for corner in $(VIEW_CORNERS); do \
+    CHECK_VIEWS=$(BUILD)/views/$(1) CHECK_REVISION=$(1) CHECK_CORNER=$$corner $(STA) scripts/check_views.tcl || status=1; \
+  done; \
+  exit $$status
+
+check-views: check-views-base check-views-eco
+check-views-base: views-base
+	$(call check_views,base)
+check-views-eco: views-eco
+	$(call check_views,eco)
+
+# Show that the view check fails on a missing pin and a moved arc
+check-views-fault: views-base
+	GOOD_VIEWS=$(BUILD)/views/base BROKEN_VIEWS=$(BUILD)/views/broken tclsh tests/cases/break_views.tcl
+	! CHECK_VIEWS=$(BUILD)/views/broken CHECK_REVISION=broken $(OPENROAD) scripts/check_views.tcl > $(BUILD)/logs/check_views_broken.log
+	grep -F "check: FAIL pin fused_valid is missing from the abstract" $(BUILD)/logs/check_views_broken.log
+	! CHECK_VIEWS=$(BUILD)/views/broken CHECK_REVISION=broken CHECK_CORNER=slow $(STA) scripts/check_views.tcl \
+	  > $(BUILD)/logs/check_views_broken_slow.log
+	grep -F "check: FAIL pix_frame setup rise" $(BUILD)/logs/check_views_broken_slow.log
 
 # Clock trees, floorplan and reset state of the final layout
 clock-report: $(BUILD)/13_final.odb
@@ -180,12 +262,86 @@ check-final: $(BUILD)/13_final.odb
 fourstate-final: $(BUILD)/13_final.odb
 	tests/fourstate/run_fourstate.sh $(BUILD)/13_final.v $(BUILD)/fourstate_final
 
-# Whole sign-off from a clean checkout
-# The command judges every check. The project's own scripts then cover scan
-# shift, reset state, clock advance and skew, and the floorplan targets.
-signoff: $(BUILD)/13_final.gds
-	status=0; signoff run $(SIGNOFF_CONFIG) || status=1; \
-	$(MAKE) -k views clock-report check-final fourstate-final scan-shift || status=1; \
+# Interface ECO against the signed-off base
+ECO_CONFIG ?= signoff/slice_compositor_eco.toml
+ECO_DB := $(BUILD)/16_eco_final.odb
+
+check-clock-wires: $(BUILD)/13_final.odb $(ECO_DB)
+	START_DB=$(BUILD)/13_final.odb ECO_DB=$(ECO_DB) $(OPENROAD) scripts/check_clock_wires.tcl
+
+check-eco-pins: $(BUILD)/13_final.odb $(ECO_DB)
+	START_DB=$(BUILD)/13_final.odb ECO_DB=$(ECO_DB) $(OPENROAD) scripts/check_eco_pins.tcl
+
+eco-disturbance: $(BUILD)/13_final.odb $(ECO_DB)
+	START_DB=$(BUILD)/13_final.odb ECO_DB=$(ECO_DB) $(OPENROAD) scripts/eco_disturbance.tcl
+
+check-eco-floorplan: $(ECO_DB)
+	CHECK_REVISION=eco CHECK_DB=$(ECO_DB) $(OPENROAD) scripts/check_floorplan.tcl
+
+eco-clock-report: $(ECO_DB)
+	CLOCK_DB=$(ECO_DB) CLOCK_SPEF=$(BUILD)/16_eco_final.spef CLOCK_SDC=constraints/eco/func.sdc $(OPENROAD) scripts/clock_report.tcl
+
+eco-fourstate: $(ECO_DB)
+	tests/fourstate/run_fourstate.sh $(BUILD)/16_eco_final.v $(BUILD)/fourstate_eco
+
+eco-scan-shift: $(ECO_DB)
+	tests/scan/run_scan_shift.sh $(BUILD)/16_eco_final.v $(BUILD)/reports/scan_chains.txt $(BUILD)/scan_shift_eco
+
+check-eco: check-clock-wires check-eco-pins eco-disturbance check-eco-floorplan eco-clock-report eco-fourstate eco-scan-shift
+
+# Show that the clock wire check fails on a moved segment, a missing wire and a moved sink
+check-clock-wires-fault: $(BUILD)/13_final.odb
+	mkdir -p $(BUILD)/logs
+	CLOCK_FAULT=shift START_DB=$< FAULT_DB=$(BUILD)/clock_shift.odb $(OPENROAD) tests/cases/shift_clock_wire.tcl
+	! START_DB=$< ECO_DB=$(BUILD)/clock_shift.odb $(OPENROAD) scripts/check_clock_wires.tcl > $(BUILD)/logs/clock_shift.log
+	grep -F "wire differs, 1 shapes lost, 1 gained" $(BUILD)/logs/clock_shift.log
+	CLOCK_FAULT=strip START_DB=$< FAULT_DB=$(BUILD)/clock_strip.odb $(OPENROAD) tests/cases/shift_clock_wire.tcl
+	! START_DB=$< ECO_DB=$(BUILD)/clock_strip.odb $(OPENROAD) scripts/check_clock_wires.tcl
+	! START_DB=$(BUILD)/clock_strip.odb ECO_DB=$< $(OPENROAD) scripts/check_clock_wires.tcl > $(BUILD)/logs/clock_strip.log
+	grep -F "has no wire in the start database" $(BUILD)/logs/clock_strip.log
+	CLOCK_FAULT=sink START_DB=$< FAULT_DB=$(BUILD)/clock_sink.odb $(OPENROAD) tests/cases/shift_clock_wire.tcl
+	! START_DB=$< ECO_DB=$(BUILD)/clock_sink.odb $(OPENROAD) scripts/check_clock_wires.tcl
+
+# Show that the pin checks fail on misplaced fused pins and a moved port
+check-eco-pins-fault: $(BUILD)/13_final.odb
+	mkdir -p $(BUILD)/logs
+	PIN_FAULT=east START_DB=$< FAULT_DB=$(BUILD)/pins_east.odb $(OPENROAD) tests/cases/move_fused_pin.tcl
+	! START_DB=$< ECO_DB=$(BUILD)/pins_east.odb $(OPENROAD) scripts/check_eco_pins.tcl > $(BUILD)/logs/pins_east.log
+	grep -F "outside the channel" $(BUILD)/logs/pins_east.log
+	! CHECK_REVISION=eco CHECK_DB=$(BUILD)/pins_east.odb $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/logs/pins_east_floorplan.log
+	grep -F "check: FAIL pins off their sides" $(BUILD)/logs/pins_east_floorplan.log
+	PIN_FAULT=swap START_DB=$< FAULT_DB=$(BUILD)/pins_swap.odb $(OPENROAD) tests/cases/move_fused_pin.tcl
+	! START_DB=$< ECO_DB=$(BUILD)/pins_swap.odb $(OPENROAD) scripts/check_eco_pins.tcl > $(BUILD)/logs/pins_swap.log
+	grep -F "out of order west to east" $(BUILD)/logs/pins_swap.log
+	PIN_FAULT=other START_DB=$< FAULT_DB=$(BUILD)/pins_other.odb $(OPENROAD) tests/cases/move_fused_pin.tcl
+	! START_DB=$< ECO_DB=$(BUILD)/pins_other.odb $(OPENROAD) scripts/check_eco_pins.tcl > $(BUILD)/logs/pins_other.log
+	grep -F "other ports differ: rst_n" $(BUILD)/logs/pins_other.log
+
+# Show that the disturbance count fails on 801 cells and on a moved flip-flop
+eco-disturbance-fault: $(BUILD)/13_final.odb
+	mkdir -p $(BUILD)/logs
+	MOVE_KIND=mixed MOVE_COUNT=801 START_DB=$< FAULT_DB=$(BUILD)/moved_cells.odb $(OPENROAD) tests/cases/move_cells.tcl
+	! START_DB=$< ECO_DB=$(BUILD)/moved_cells.odb $(OPENROAD) scripts/eco_disturbance.tcl > $(BUILD)/logs/moved_cells.log
+	grep -F "check: FAIL 801 standard cells added, resized or moved, limit 800" $(BUILD)/logs/moved_cells.log
+	MOVE_KIND=sequential MOVE_COUNT=1 START_DB=$< FAULT_DB=$(BUILD)/moved_flop.odb $(OPENROAD) tests/cases/move_cells.tcl
+	! START_DB=$< ECO_DB=$(BUILD)/moved_flop.odb $(OPENROAD) scripts/eco_disturbance.tcl > $(BUILD)/logs/moved_flop.log
+	grep -F "sequential cells changed" $(BUILD)/logs/moved_flop.log
+
+eco-faults: check-clock-wires-fault check-eco-pins-fault eco-disturbance-fault
+
+.PHONY: check-clock-wires check-eco-pins eco-disturbance check-eco-floorplan eco-clock-report eco-fourstate eco-scan-shift check-eco \
+  check-clock-wires-fault check-eco-pins-fault eco-disturbance-fault eco-faults
+
+# Whole sign-off of both revisions from a clean checkout
+# The command judges every check of each configuration. The project's own
+# scripts then cover scan shift, reset state, clock advance and skew, the
+# floorplan targets and the views of both revisions, and the ECO's clock
+# wires, pins and disturbance against the base.
+signoff: $(BUILD)/13_final.gds $(BUILD)/16_eco_final.gds
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(ECO_CONFIG) || status=1; \
+	$(MAKE) -k views check-views clock-report check-final fourstate-final scan-shift check-eco || status=1; \
 	exit $$status
 
 # Scan shift through every chain of the final netlist
@@ -208,8 +364,8 @@ check-chains-fault: $(BUILD)/8_place.odb
 	grep -F "check: FAIL chain 0 from scan_in[0] ends at scan_out[1]" $(BUILD)/logs/broken_chain.log
 
 # Everything that every landing runs
-ci: function ci-flow early check-floorplan-fault check-chains-fault fourstate fourstate-fault
-	@echo "ci: function, flow gate, early sign-off, floorplan fault, chain fault, four-state and its fault"
-	@echo "7 passed, 0 failed"
+ci: function ci-flow early eco-budget-fault check-floorplan-fault check-chains-fault fourstate fourstate-fault
+	@echo "ci: function, flow gate, early sign-off of both revisions, ECO budget fault, floorplan fault, chain fault, four-state and its fault"
+	@echo "8 passed, 0 failed"
 
-.PHONY: function fourstate fourstate-fault ci scan-shift scan-shift-fault check-chains-fault views clock-report check-final fourstate-final signoff power-sources
+.PHONY: function fourstate fourstate-fault ci eco-budget-fault scan-shift scan-shift-fault check-chains-fault views views-base views-eco check-views check-views-base check-views-eco check-views-fault clock-report check-final fourstate-final signoff power-sources

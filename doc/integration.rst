@@ -9,29 +9,137 @@ south, and connect its supplies from TopMetal2.
 Views
 -----
 
-``make views BUILD=build/flow`` writes every view into ``build/flow/views``
-from the final database.
+Both revisions of the block ship. The base revision has the fused output on
+the east edge. The interface ECO revision moves it to the western third of the
+north edge, with its own port budgets. ``make views`` writes each revision
+into a folder of its own, in one OpenROAD session for each corner, because
+with several corners loaded the fast view takes the slow clock-to-output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - folder
+     - written from
+   * - base
+     - ``build/flow/views/base``
+     - ``13_final.odb``, ``.v``, ``.spef``, ``_slow.spef``, ``_fast.spef``
+       and ``.gds``, with ``constraints/func.sdc`` and
+       ``constraints/shift.sdc``
+   * - eco
+     - ``build/flow/views/eco``
+     - ``16_eco_final.odb``, ``.v``, ``.spef``, ``_slow.spef``,
+       ``_fast.spef`` and ``.gds``, with ``constraints/eco/func.sdc`` and
+       ``constraints/eco/shift.sdc``
+
+Every folder holds the same files.
 
 .. list-table::
    :header-rows: 1
 
    * - file
      - contents
+   * - ``slice_compositor.odb``
+     - routed database
    * - ``slice_compositor.gds``
      - layout, cells and macros merged
+   * - ``slice_compositor.v``
+     - netlist
+   * - ``slice_compositor.spef``, ``_slow.spef``, ``_fast.spef``
+     - parasitics at typical, and with the capacitance scaled by 1.12 for
+       slow and 0.88 for fast, as sign-off scales them
+   * - ``slice_compositor_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - functional timing models, each written in a session with that corner
+       alone
    * - ``slice_compositor.lef``
      - abstract with pins and obstructions of Metal1 to TopMetal1
-   * - ``slice_compositor_slow.lib``, ``_typ.lib``, ``_fast.lib``
-     - timing models, each written in a session with that corner alone
-   * - ``13_final.v``
-     - netlist
-   * - ``13_final.spef``, ``13_final_slow.spef``, ``13_final_fast.spef``
-     - parasitics at typical, and with the capacitance scaled by 1.12 for
-       slow and 0.88 for fast, as each timing view was written
-   * - ``slice_compositor.sdc``
-     - functional constraints as the block was closed
+   * - ``slice_compositor_func.sdc``, ``_shift.sdc``
+     - constraints of each mode as sign-off reads them, written at the slow
+       corner
    * - ``slice_compositor.pins``
-     - pin order: name, direction, layer and centre of every pin
+     - pin order
+
+The timing models hold the functional mode with ``scan_en`` and
+``scan_mode`` at 0, so the scan ports have no arcs in them. For shift timing,
+use the netlist and parasitics with ``slice_compositor_shift.sdc``. The models
+are written without the constraints' 5% derates and output loads, so you
+apply your own derates at the top level. A clock-to-output counts from the
+``clk`` pin and includes the block's clock insertion delay, and a setup value
+has that delay taken off, so it can be negative, as at the ``pix_*`` inputs of
+the base revision. Each output pin carries the block's own load on that net
+as its capacitance.
+
+Figures that you take from the Liberty models or the abstract alone are
+estimates. The models keep only the paths between ports and the registers
+behind them, and the abstract hides every shape under its obstructions. The
+final figures come from flat timing with the netlist and parasitics, and from
+the merged GDS. The macros inside have Liberty views at every corner, so no
+view rests on a typical-only macro model.
+
+Pin order
+~~~~~~~~~
+
+``slice_compositor.pins`` has one line for each signal pin, with six fields
+separated by spaces.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - contents
+   * - name
+     - port name, with the bit index of a bus (``fused_pixel[3]``)
+   * - direction
+     - ``input`` or ``output``
+   * - edge
+     - ``north``, ``east``, ``south`` or ``west``, the die edge that the pin
+       touches
+   * - layer
+     - pin layer
+   * - position
+     - centre of the pin along its edge in um, from the die's south-west
+       corner
+   * - order
+     - 1, 2, and so on along the edge, west to east on the north and south
+       edges and south to north on the east and west edges
+
+The lines are grouped by edge, in the order north, east, south and west, and
+sorted by order within an edge. ``VDD`` and ``VSS`` are TopMetal1 straps over
+the whole block (see Power) and are not listed. A line of the base revision
+reads as follows::
+
+   fused_valid      output east  Metal3      799.680   1
+
+Checking the views
+~~~~~~~~~~~~~~~~~~
+
+``make check-views`` checks each revision's folder and fails on any mismatch
+or missing file. It reads the database and the abstract in OpenROAD, and each
+corner's netlist, parasitics and functional constraints in OpenSTA.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - held to
+   * - files
+     - every file above is present and not empty
+   * - parasitics
+     - capacitance unit 1, 1.12 and 0.88 pF at typical, slow and fast
+   * - abstract
+     - die size, pin count, and each pin's direction, edge, layer and
+       position as in the database, obstructions on Metal1 to TopMetal1 only
+   * - pin order
+     - every signal pin of the database, with its direction, edge, layer,
+       position and order
+   * - timing models
+     - clock-to-output of every ``fused_*`` output and setup of every
+       ``pix_*`` input, rising and falling, within 2 ps of static timing
+       without derates and output load
+
+``make check-views-fault`` removes one pin from a copy of the base abstract
+and moves one setup arc of its slow model by 5 ps, and passes only if the
+check fails on both.
 
 Pins and clocks
 ---------------

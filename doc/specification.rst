@@ -552,7 +552,116 @@ one is 6.36 x 1.59 mm. The core width is a whole number of 0.48 um sites and
 the height a whole number of 3.78 um rows (420 rows). Six macro columns and
 the two end channels take 4.91 mm of the width, and the remaining 1.45 mm
 gives five equal channels between the columns. The die area of 10.27 mm2 is a
-goal of the sign-off configuration. The channel between the first and second
+goal of the locked limits. The channel between the first and second
 north-row macros is kept clear of dense logic, with its Metal2 and Metal4
 tracks open, so that the interface ECO can bring the fused output to the north
 edge there.
+
+Interface ECO
+-------------
+
+The second revision moves the fused output to the western third of the north
+edge and tightens the port budgets to 5.5 ns on ``pix_*`` and 5.0 ns on
+``fused_*``. It is made by scripts on the signed-off base's final database,
+with the frozen RTL. The clock tree, every flip-flop and every macro stay
+where they are, and at most 800 standard cells are added, resized or moved.
+
+Starting point
+~~~~~~~~~~~~~~
+
+On the base's final database (``13_final``), the output registers and their
+pin drivers stand at the east end of the band, and the input registers stand
+along the first two lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - place (um)
+   * - ``fused_pixel[0]`` to ``[11]`` registers
+     - x 4219.7 to 4251.4, y 797.6 to 835.4
+   * - ``fused_valid`` register
+     - 4844.2, 1013.0
+   * - ``fused_frame``, ``fused_line`` registers
+     - x 5459.0 to 5460.0, y 820.3 to 824.0
+   * - pin drivers of the fused outputs
+     - ``sg13g2_buf_8`` at x 4957.9 to 5344.8 (13 outputs),
+       ``sg13g2_buf_1`` at x 5476.8 to 5481.1 (frame and line)
+   * - ``u_input.in_*`` registers (33)
+     - x 289.9 to 2972.2, y 793.8 to 982.8, behind hold delay cells at the
+       west pins
+   * - interface channel
+     - x 894.56 to 1184.96 between ``u_lane0.u_mem_int`` and
+       ``u_lane0.u_mem_coef0``, from the band to the north edge (y 1610.28)
+
+Route and budget
+~~~~~~~~~~~~~~~~
+
+Each fused output keeps its register and its pin driver. From the driver the
+route runs west along the band at the driver's height to the pin's place in
+the channel, and then north to the die edge, 4.2 to 4.8 mm. The last
+repeater stands below the channel mouth's partial blockage (y at most
+1132.48 um), about 480 um from the pin.
+
+The output budget is the 10 ns period less the 5.0 ns output delay and the
+0.3 ns uncertainty, 4.7 ns from the mean clock arrival to the pin, with 5%
+derate on every delay. It covers the register's offset from the mean arrival
+(within 0.142 ns at the port registers), its clock-to-output, about 0.4 ns at
+slow, and the repeated route. A repeated route of 4.8 mm at 0.47 ns/mm takes
+2.3 ns, so about 1.5 ns would be left at slow.
+
+A chain of ``sg13g2_buf_8`` on placement parasitics at the slow corner gave
+these stage figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - spacing
+     - stage delay
+     - delay per mm
+     - slew
+   * - 400 um
+     - 0.208 ns
+     - 0.52 ns
+     - 75 ps
+   * - 600 um
+     - 0.282 ns
+     - 0.47 ns
+     - 95 ps
+   * - 800 um
+     - 0.370 ns
+     - 0.46 ns
+     - 112 ps
+
+The ECO uses ``sg13g2_buf_8`` every 600 um. Beyond that the delay per mm
+gains little, and the slew grows toward the margins that the corners' scaled
+capacitance takes. A weak pin driver (``sg13g2_buf_1``) gets its first
+repeater 30 um away. This gives 7 to 9 repeaters for each output, 114 in all,
+against the 800 cells allowed.
+
+The pixel inputs need no cells. At 5.5 ns the input budget is 10 ns less
+5.5 ns and the 0.3 ns uncertainty, 4.2 ns, and the base's extracted paths
+from the west pins to ``u_input.in_*`` already meet it with 1.29 ns to spare
+at slow.
+
+Placement and routing
+~~~~~~~~~~~~~~~~~~~~~
+
+The pins are placed by ``place_pin`` on Metal2, 4.8 um apart around the
+channel's centre, in the team's order from west to east: ``fused_valid``,
+``fused_frame``, ``fused_line``, then ``fused_pixel[0]`` to ``[11]``. Each
+repeater goes to the nearest free site of its target, where filler cells
+count as free. A site is taken only if no other net's Metal1 lies inside the
+cell and the Metal2 tracks over its pins are clear, because a held wire over
+a pin would leave the router no access. The filler cells under each new cell
+are removed, and the remaining gaps are filled again with new filler cells.
+No existing cell is moved or resized.
+
+The routing keeps every existing wire. A scratch session reads the placed
+DEF, turns the wires of every unchanged net (clock nets included, with the
+router's patches) into special wires, which the router treats as fixed, and
+routes only the changed nets. The global routes are steered to Metal4 and
+Metal5, because the band's Metal2 and Metal3 are taken by the base's routes
+and the global router does not count them. The routed nets are then spliced
+into the placed DEF, which becomes the revision's database.
+

@@ -2,41 +2,103 @@
 # Each corner's timing view is written in a session of its own, because with
 # several corners loaded the fast view takes the slow clock-to-output.
 source flow/settings.tcl
-set build $::env(FLOW_BUILD)
+set revision $::env(VIEW_REVISION)
 set corner $::env(VIEW_CORNER)
-set views $build/views
+set mode $::env(VIEW_MODE)
+set views $::env(VIEW_DIR)
 file mkdir $views
 set_thread_count $threads
+puts "views: $revision $mode at $corner from $::env(VIEW_DB)"
 
 # Read the final database with one corner
 set view_corners [dict merge $corners [dict create typ [list \
   $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib $sram_lib_dir/${sram_master}_typ_1p20V_25C.lib]]]
 define_corners $corner
 foreach library [dict get $view_corners $corner] { read_liberty -corner $corner $library }
-read_db $build/13_final.odb
+read_db $::env(VIEW_DB)
+set spef_root $::env(VIEW_SPEF)
+set spef [dict get [list slow ${spef_root}_slow.spef typ $spef_root.spef fast ${spef_root}_fast.spef] $corner]
+read_spef $spef
+
+# Read the mode's constraints as sign-off reads them
+# The test controls are held by case analysis, so the functional view has no
+# scan arcs. The flow itself closed with them free.
 set ::clock_tree_built 1
-set ::leave_test_controls_free 1
-read_sdc constraints/func.sdc
-read_spef $build/[dict get {slow 13_final_slow.spef typ 13_final.spef fast 13_final_fast.spef} $corner]
+read_sdc $::env(VIEW_SDC)
+
+# Write the constraints at the timing corner
+# The port budgets name the register nearest the mean clock arrival, which can
+# differ by corner, so the constraints are written once.
+if {$corner eq $timing_corner} {
+  write_sdc -no_timestamp $views/${design}_$mode.sdc
+  puts "views: wrote $views/${design}_$mode.sdc"
+}
+if {$mode ne "func"} { exit }
 
 # Write the timing model
-write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
-puts "views: wrote $views/${design}_$corner.lib"
+# Clear the output loads and read the parasitics again before the model is
+# written. The model leaves out the constraints' loads, but parasitics reduced
+# with a load keep it until they are read again, which put its clock-to-output
+# up to 91 ps late at slow.
+set_load 0 [all_outputs]
+read_spef $spef
+write_timing_model -library_name ${design}_${revision}_$corner $views/${design}_$corner.lib
+puts "views: wrote $views/${design}_$corner.lib from $spef"
+if {$corner ne $timing_corner} { exit }
 
-# Write the abstract, netlist, parasitics, constraints and pin order once
-if {$corner eq $timing_corner} {
-  file copy -force $build/13_final.v $build/13_final.spef $build/13_final_slow.spef $build/13_final_fast.spef $views
-  write_sdc -no_timestamp $views/$design.sdc
-  write_abstract_lef -bloat_occupied_layers $views/$design.lef
-  set channel [open $views/$design.pins w]
-  foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [[ord::get_db_block] getBTerms]] {
-    foreach pin [$bterm getBPins] {
-      set box [$pin getBBox]
-      puts $channel [format "%-16s %-6s %s %.3f %.3f" [$bterm getName] [$bterm getIoType] \
-        [[[lindex [$pin getBoxes] 0] getTechLayer] getName] \
-        [expr {[$box xCenter] / 1000.0}] [expr {[$box yCenter] / 1000.0}]]
-    }
-  }
-  close $channel
-  puts "views: wrote $views/$design.lef and $views/$design.pins"
+# Copy the layout, netlist and parasitics
+set copies [list $::env(VIEW_DB) $design.odb $::env(VIEW_GDS) $design.gds $::env(VIEW_NETLIST) $design.v \
+  $spef_root.spef $design.spef ${spef_root}_slow.spef ${design}_slow.spef ${spef_root}_fast.spef ${design}_fast.spef]
+foreach {source target} $copies {
+  exec cp -L -f $source $views/$target
+  puts "views: copied $source to $views/$target"
 }
+
+# Write the abstract
+write_abstract_lef -bloat_occupied_layers $views/$design.lef
+puts "views: wrote $views/$design.lef"
+
+# Find the die edge that a pin touches
+set block [ord::get_db_block]
+set die [$block getDieArea]
+proc pin_edge {box} {
+  set gaps [list \
+    west [expr {[$box xMin] - [$::die xMin]}] east [expr {[$::die xMax] - [$box xMax]}] \
+    south [expr {[$box yMin] - [$::die yMin]}] north [expr {[$::die yMax] - [$box yMax]}]]
+  set edge [lindex [lsort -integer -stride 2 -index 1 $gaps] 0]
+  if {[dict get $gaps $edge] > 0} { return "" }
+  return $edge
+}
+
+# Collect the signal pins by edge
+set edges {north {} east {} south {} west {}}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  set pins [$bterm getBPins]
+  if {[llength $pins] != 1} { error "pin $name has [llength $pins] shapes" }
+  set box [[lindex $pins 0] getBBox]
+  set edge [pin_edge $box]
+  if {$edge eq ""} { error "pin $name touches no edge of the die" }
+  if {$edge in {north south}} {
+    set position [expr {double([$box xCenter] - [$die xMin]) / [$block getDbUnitsPerMicron]}]
+  } else {
+    set position [expr {double([$box yCenter] - [$die yMin]) / [$block getDbUnitsPerMicron]}]
+  }
+  set layer [[[lindex [[lindex $pins 0] getBoxes] 0] getTechLayer] getName]
+  dict lappend edges $edge [list $name [string tolower [$bterm getIoType]] $layer $position]
+}
+
+# Write the pin order
+# Positions count from the die's south-west corner, west to east on the north
+# and south edges and south to north on the east and west edges.
+set channel [open $views/$design.pins w]
+dict for {edge pins} $edges {
+  set order 0
+  foreach pin [lsort -real -index 3 $pins] {
+    lassign $pin name direction layer position
+    puts $channel [format "%-16s %-6s %-5s %-9s %9.3f %3d" $name $direction $edge $layer $position [incr order]]
+  }
+}
+close $channel
+puts "views: wrote $views/$design.pins"

@@ -3,6 +3,11 @@ source flow/common.tcl
 read_views
 read_db $::env(CHECK_DB)
 puts "check: reading $::env(CHECK_DB)"
+set revision [expr {[info exists ::env(CHECK_REVISION)] && $::env(CHECK_REVISION) ne "" ? $::env(CHECK_REVISION) : "base"}]
+if {$revision ni {base eco}} {
+  puts "check: FAIL unknown CHECK_REVISION $revision, expected base or eco"
+  exit 1
+}
 
 # Targets of the specification
 set target_utilization 52.0
@@ -234,6 +239,8 @@ foreach bterm [$block getBTerms] {
   lassign [pin_place $name] x y
   if {[string match pix_* $name]} {
     set good [expr {$x <= 1.0 && $y >= $band_bottom && $y <= $band_top}]
+  } elseif {[string match fused_* $name] && $revision eq "eco"} {
+    set good [expr {$y >= $die_height - 1.0 && $x >= $channel_left && $x <= $channel_right && $x <= $die_width / 3}]
   } elseif {[string match fused_* $name]} {
     set good [expr {$x >= $die_width - 1.0 && $y >= $band_bottom && $y <= $band_top}]
   } elseif {$name in {clk rst_n}} {
@@ -256,6 +263,8 @@ foreach bterm [$block getBTerms] {
 }
 if {[llength $misplaced]} {
   fail "pins off their sides: [join $misplaced {, }]"
+} elseif {$revision eq "eco"} {
+  pass "pixel pins west, fused pins north in the $channel_text, clock south centre, ring and scan pins south-west"
 } else {
   pass "pixel pins west, fused pins east, clock south centre, ring and scan pins south-west"
 }

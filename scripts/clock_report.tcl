@@ -3,7 +3,7 @@ source flow/common.tcl
 read_views
 read_db $::env(CLOCK_DB)
 set ::clock_tree_built 1
-load_constraints
+load_constraints [expr {[info exists ::env(CLOCK_SDC)] ? $::env(CLOCK_SDC) : "constraints/func.sdc"}]
 if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
   # Each corner reads its own scaled copy, SPEF_CORNER.spef
   foreach corner [dict keys $corners] {

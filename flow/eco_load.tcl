@@ -1,0 +1,31 @@
+# Interface ECO routed database
+source flow/common.tcl
+read_views
+
+# Read the spliced layout
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
+read_def $build/15_eco_route.def
+puts "flow: read $build/15_eco_route.def"
+
+# Restore the routing layers, which the DEF does not carry
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Check placement, wiring and antennas
+check_placement
+set unrouted [llength [lmap net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] ne "NULL"} continue
+  set net
+}]]
+puts "flow: $unrouted signal nets without wires"
+if {$unrouted} {
+  error "$unrouted signal nets are not routed"
+}
+set violations [check_antennas -report_file $reports/15_eco_route.antenna.rpt]
+if {$violations} {
+  error "$violations nets break the antenna rules"
+}
+
+save_stage 15_eco_route

@@ -333,15 +333,24 @@ eco-faults: check-clock-wires-fault check-eco-pins-fault eco-disturbance-fault
   check-clock-wires-fault check-eco-pins-fault eco-disturbance-fault eco-faults
 
 # Whole sign-off of both revisions from a clean checkout
-# The command judges every check of each configuration. The project's own
-# scripts then cover scan shift, reset state, clock advance and skew, the
-# floorplan targets and the views of both revisions, and the ECO's clock
-# wires, pins and disturbance against the base.
+# The command judges every check of each configuration, one after the other,
+# while the project's own scripts run beside it: scan shift, reset state,
+# clock advance and skew, the floorplan targets and the views of both
+# revisions, and the ECO's clock wires, pins and disturbance against the
+# base. The release run adds SIGNOFF_FLAGS="--release --record".
+SIGNOFF_FLAGS ?=
+SIGNOFF_CORES ?= 7
 signoff: $(BUILD)/13_final.gds $(BUILD)/16_eco_final.gds
+	mkdir -p $(BUILD)/logs
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
-	signoff run $(ECO_CONFIG) || status=1; \
+	( signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS); echo "signoff: base exit $$?"; \
+	  signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS); echo "signoff: eco exit $$?" ) \
+	  > $(BUILD)/logs/signoff.log 2>&1 & runs=$$!; \
 	$(MAKE) -k views check-views clock-report check-final fourstate-final scan-shift check-eco || status=1; \
+	wait $$runs; \
+	cat $(BUILD)/logs/signoff.log; \
+	grep -qx "signoff: base exit 0" $(BUILD)/logs/signoff.log || status=1; \
+	grep -qx "signoff: eco exit 0" $(BUILD)/logs/signoff.log || status=1; \
 	exit $$status
 
 # Scan shift through every chain of the final netlist

@@ -2,7 +2,8 @@ Slice compositor integration notes
 ==================================
 
 The slice compositor is delivered as a hardened, flat block with its own clock
-trees, power grid and routing on Metal1 to Metal5. You place it in the channel
+trees, power grid and routing on Metal1 to Metal5, in two revisions that
+differ only in the fused output's pins and port budgets. You place it in the channel
 between the statistics block to the north and the memory interface to the
 south, and connect its supplies from TopMetal2.
 
@@ -144,9 +145,48 @@ check fails on both.
 Pins and clocks
 ---------------
 
-The pixel inputs are on the west edge and the fused outputs on the east edge,
-both on Metal3 in the logic band. ``clk`` and ``rst_n`` enter at the centre of
-the south edge, and the ring and scan ports at its west end, on Metal2.
+Both revisions hold the same logic, clock trees, flip-flops and macros, and
+differ only in the fused output's pins, their repeaters and the port budgets.
+Take the base revision under the current top-level floorplan, which takes
+the fused output at the block's east edge. Take the interface ECO revision
+under the revised floorplan, which places the display output block beside the
+sensor receiver and takes the fused output in the western third of the north
+edge. Both ship because the revised floorplan awaits approval.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - base
+     - interface ECO
+   * - ``pix_*`` inputs
+     - west edge, Metal3, input delay 4.0 ns
+     - west edge, Metal3, input delay 5.5 ns
+   * - ``fused_*`` outputs
+     - east edge, Metal3, in the logic band, output delay 4.0 ns
+     - north edge, Metal2, x 1006.08 to 1073.28 um in the channel between
+       the first two north-row macros, output delay 5.0 ns
+   * - order of the ``fused_*`` pins
+     - ``fused_valid``, ``fused_frame``, ``fused_line``, then
+       ``fused_pixel[0]`` to ``[11]``, south to north
+     - the same order, west to east, 4.8 um apart
+   * - repeaters on the fused outputs
+     - none beyond the pin drivers
+     - 114 ``sg13g2_buf_8`` along the band, every 600 um
+   * - ring, scan, clock and reset ports
+     - as below
+     - unchanged
+   * - clock trees, flip-flops, macros
+     - as built
+     - unchanged, with the clock wires held
+   * - sign-off configuration
+     - ``signoff/slice_compositor.toml``
+     - ``signoff/slice_compositor_eco.toml``
+
+In both revisions, ``clk`` and ``rst_n`` enter at the centre of the south
+edge, and the ring and scan ports at its west end, on Metal2. The other
+budgets are those of the specification: 16 ns on the synchronous ``ring_*``
+ports in the functional mode and 10 ns on every port in shift.
 
 The port budgets of the specification count from the mean clock arrival at
 the block's registers, so the block's insertion delay is common to both ends

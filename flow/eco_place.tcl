@@ -344,9 +344,9 @@ foreach name $fused_pins {
     [[$driver getInst] getName] [llength $distances]]
 }
 
-# Connect the supplies and fill the gaps
-global_connect
+# Fill the gaps and connect the supplies
 filler_placement -prefix ECO_FILL_ $fill_cells
+global_connect
 check_placement -verbose
 set added_fill 0
 foreach inst [$block getInsts] {

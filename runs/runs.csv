@@ -27,4 +27,4 @@ signed,Yosys default,detailed placement,92577,0.670,0.0,-0.632,,not run,1892006,
 signed,Yosys default,clock tree,92577,0.284,0.0,0.067,,not run,2100598,signoff.rst
 signed,Yosys default,global route,92577,-0.070,-0.6,-0.018,0,not run,2108469,signoff.rst
 signed,Yosys default,detailed route (extracted),92577,0.531,0.0,-0.027,0,0,2108757,repair.rst
-signed,Yosys default,routed ECO (signoff),92577,0.353,0.0,0.040,0,0,2110902,repair.rst
+signed,Yosys default,routed repair (signoff),92577,0.353,0.0,0.040,0,0,2110902,repair.rst

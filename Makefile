@@ -337,7 +337,8 @@ eco-faults: check-clock-wires-fault check-eco-pins-fault eco-disturbance-fault
 # while the project's own scripts run beside it: scan shift, reset state,
 # clock advance and skew, the floorplan targets and the views of both
 # revisions, and the ECO's clock wires, pins and disturbance against the
-# base. The release run adds SIGNOFF_FLAGS="--release --record".
+# base. Give SIGNOFF_FLAGS="--record" to write the figures, and run
+# "signoff run ... --release" on each configuration after it.
 SIGNOFF_FLAGS ?=
 SIGNOFF_CORES ?= 7
 signoff: $(BUILD)/13_final.gds $(BUILD)/16_eco_final.gds

@@ -111,7 +111,9 @@ First review
      - The ECO route was understated as 4.5 mm.
      - minor
      - The plan states 5.5 mm, about 120 repeaters and about 1 ns of slack.
-     - ECO sign-off; not built yet.
+     - ECO record (``runs/interface_eco.rst``): routes of 4.2 to 4.8 mm, 114
+       repeaters, ``fused_*`` setup slack at slow; ECO sign-off of release
+       1.0 with its ``[frozen]`` cell counts.
 
 Second review
 -------------
@@ -133,7 +135,9 @@ Second review
        at the registers, so the insertion delay is common to both ends. The
        skew of the output registers to that mean still counts, and the route
        of up to 5.5 mm stays the main cost.
-     - Port timing of the routed base design and the ECO; not built yet.
+     - Port timing of the routed base design with the ECO budgets and of
+       the ECO (``runs/interface_eco.rst``), and ``signoff`` slack and port
+       skew of both revisions in release 1.0.
    * - 14
      - ``ring_rst_n`` falling while the pixel side copies the hold register,
        or just before a commit edge, left a configuration that nobody wrote.

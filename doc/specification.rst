@@ -606,9 +606,12 @@ repeater stands below the channel mouth's partial blockage (y at most
 The output budget is the 10 ns period less the 5.0 ns output delay and the
 0.3 ns uncertainty, 4.7 ns from the mean clock arrival to the pin, with 5%
 derate on every delay. It covers the register's offset from the mean arrival
-(within 0.142 ns at the port registers), its clock-to-output, about 0.4 ns at
-slow, and the repeated route. A repeated route of 4.8 mm at 0.47 ns/mm takes
-2.3 ns, so about 1.5 ns would be left at slow.
+(within 0.145 ns at the port registers), its clock-to-output, the base's pin
+driver and the repeated route. The output registers drive up to 0.22 pF of
+wire to their pin drivers, so the clock-to-output of ``fused_pixel[3]`` is
+1.26 ns at slow and its pin driver adds 0.57 ns. A repeated route of 4.8 mm
+at 0.47 ns/mm adds 2.3 ns. On placement parasitics the worst output kept
+0.88 ns, and 1.28 ns once routed and extracted, mostly on Metal5.
 
 A chain of ``sg13g2_buf_8`` on placement parasitics at the slow corner gave
 these stage figures.

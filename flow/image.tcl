@@ -44,6 +44,14 @@ foreach inst [$block getInsts] {
     paint [$inst getBBox] 7
   }
 }
+
+# Mark the interface ECO's repeaters like pins
+foreach inst [$block getInsts] {
+  if {![string match eco_*_repeater* [$inst getName]]} continue
+  set box [$inst getBBox]
+  set reach [expr {2 * $scale}]
+  paint_area [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}] 8
+}
 foreach pin [$block getBTerms] {
   if {[$pin getSigType] in {POWER GROUND}} continue
   foreach bpin [$pin getBPins] {

@@ -28,3 +28,8 @@ signed,Yosys default,clock tree,92577,0.284,0.0,0.067,,not run,2100598,signoff.r
 signed,Yosys default,global route,92577,-0.070,-0.6,-0.018,0,not run,2108469,signoff.rst
 signed,Yosys default,detailed route (extracted),92577,0.531,0.0,-0.027,0,0,2108757,repair.rst
 signed,Yosys default,routed repair (signoff),92577,0.353,0.0,0.040,0,0,2110902,repair.rst
+eco_held1,Yosys default,ECO route with held wires (stopped),92577,,,,,6,,interface_eco.rst
+eco_held2,Yosys default,ECO route with patches held (stopped),92577,,,,,72,,interface_eco.rst
+eco_held3,Yosys default,ECO route steered to Metal5,92577,,,,,0,,interface_eco.rst
+eco,Yosys default,ECO final (extracted),92577,0.351,0.0,0.042,,0,,interface_eco.rst
+eco,Yosys default,ECO sign-off (grid failed),92577,0.351,0.0,0.042,,0,2113600,interface_eco.rst

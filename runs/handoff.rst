@@ -105,10 +105,11 @@ Comparison of the two databases
      - value
      - from
    * - cells added, removed, resized, moved
-     - FROZEN_CELLS
+     - 114 added, 0 removed, 0 resized, 0 moved (goals: at most 760, 20
+       and 20)
      - ``signoff`` frozen of the ECO configuration, release run
    * - nets rerouted
-     - FROZEN_NETS
+     - 129 (114 repeater nets and the 15 port nets)
      - the same
    * - clock tree (cells, places, sinks)
      - 0 changes

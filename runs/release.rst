@@ -25,13 +25,16 @@ Steps and times
    * - ``make signoff SIGNOFF_FLAGS=--record``: both sign-offs one after the
        other, with the project's scripts beside them
      - b2db8ac
-     - RECORD_TIME
+     - 50 minutes; the ECO's sign-off in it was killed, see below
+   * - ``signoff run signoff/slice_compositor_eco.toml --record``, alone
+     - b2db8ac
+     - 32 minutes
    * - ``signoff run signoff/slice_compositor.toml --release``
      - b2db8ac
-     - RELEASE_BASE_TIME
+     - 29 minutes
    * - ``signoff run signoff/slice_compositor_eco.toml --release``
      - b2db8ac
-     - RELEASE_ECO_TIME
+     - 25 minutes (14 cores)
 
 Between the two commits only the GDS script's content changed among the
 base's stage inputs, so ``make`` at b2db8ac redid the GDS and none of the
@@ -46,12 +49,27 @@ with the record; write it in a run of your own``, exit 2 for both). It was
 stopped, and the figures were recorded in a run of their own before the
 release runs.
 
+In the recording ``make signoff``, the base's sign-off passed and every
+project script passed on both revisions. The ECO's sign-off was killed by the
+kernel's out-of-memory killer (``signoff: eco exit 137``, a 11.7 GB Python
+process), because the base's ``--release`` run had been started beside it on
+the 48 GB machine. The ECO's recording sign-off was then run alone with the
+same command (``signoff run signoff/slice_compositor_eco.toml -j 7
+--record``), and the two ``--release`` runs one at a time. Two sign-off runs
+of this block do not fit in memory together.
+
 Verdicts
 --------
 
 ::
 
-    VERDICT_LINES
+    make signoff, base:   SIGNOFF PASS slice_compositor: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    ECO, --record alone:  SIGNOFF PASS slice_compositor_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+    base, --release:      SIGNOFF PASS slice_compositor: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    ECO, --release:       SIGNOFF PASS slice_compositor_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+The recorded figures of both configurations equal the rows that
+``runs/signoff.csv`` already held, so the file did not change.
 
 Project scripts
 ---------------

@@ -33,3 +33,5 @@ eco_held2,Yosys default,ECO route with patches held (stopped),92577,,,,,72,,inte
 eco_held3,Yosys default,ECO route steered to Metal5,92577,,,,,0,,interface_eco.rst
 eco,Yosys default,ECO final (extracted),92577,0.351,0.0,0.042,,0,,interface_eco.rst
 eco,Yosys default,ECO sign-off (grid failed),92577,0.351,0.0,0.042,,0,2113600,interface_eco.rst
+release,Yosys default,ECO sign-off --release,92577,0.351,0.0,0.042,,0,2113600,release.rst
+release,Yosys default,base sign-off --release,92577,0.353,0.0,0.040,0,0,2110902,release.rst

@@ -180,13 +180,10 @@ output pixel is 0, and the output beats and their flags are sent as usual.
 Dividers
 ~~~~~~~~
 
-The recovery and fusion divides use ``pipeline_divider``, an unsigned
-restoring divider that retires two quotient bits a cycle and accepts an
-operand in every cycle. The coefficient divide, the widest, uses
-``shared_divider``, which takes radix-4 steps with parallel compares against
-d, 2d and 3d, and holds each operand in a stage for two cycles. It needs beats
-at least 2 cycles apart, which the input cadence guarantees, and has half the
-stages. Each divider's result is ``min(2**Q - 1, floor(n / d))`` for a quotient of Q bits, and
+Every divide in a lane and in the fusion uses ``shared_divider``, an unsigned
+restoring divider that holds each operand in a stage for two cycles and
+retires two quotient bits in each of them, by two radix-2 steps in series. It
+needs beats at least 2 cycles apart, which the input cadence guarantees. Each divider's result is ``min(2**Q - 1, floor(n / d))`` for a quotient of Q bits, and
 all ones for a zero divisor. No divisor above can be zero, except in the
 fusion, where the output is then forced to 0.
 
@@ -213,6 +210,104 @@ fusion, where the output is then forced to 0.
      - 21
      - 10
      - 21
+
+Shared arithmetic
+~~~~~~~~~~~~~~~~~
+
+Beats are at least 2 cycles apart, so a unit that does the same operation
+twice for a beat can do it once in each of the beat's two cycles. The units
+below work that way. Each runs a fixed two-cycle sequence that starts in the
+cycle in which its beat arrives, which is the cycle in which the stage's
+active bit is high. It never waits for the next beat, and the second cycle is
+the cycle after the arrival, whatever the beat interval. The clock gate of a
+shared register is enabled by the arrival bit, by that bit one cycle later, or
+by both, so that it runs in both cycles. In a lane these bits come from the
+pipeline of active bits, which every beat of an enabled lane sets, flush beats
+included. In the fusion they come from the tag pipeline, which every issued
+beat sets, so the output and its flags run with all lanes disabled. The bits
+run on the ungated clock, and the delayed bit is reset with the others.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - shared operation
+     - first cycle
+     - second cycle
+   * - ``dark_channel``
+     - 5 x 28 bit product of the dark channel and R
+     - low five bits of the dark channel, registered
+     - high five bits, added to the registered half into the transmission
+   * - ``coefficient_filter``
+     - 21 x 6 bit product of the a sum and the centre intensity
+     - low five bits of the centre intensity, registered
+     - high five bits, added with the b sum into the refined sum
+   * - ``coefficient_divider``
+     - 15 x 8 bit product of the intensity sum and the quotient
+     - low eight quotient bits, registered
+     - high seven bits, added with the mean term into the centred value
+   * - ``shared_divider``
+     - radix-2 step, two a cycle
+     - two quotient bits of the stage
+     - the next two bits of the stage
+   * - ``scatter_inverter``
+     - recovery divide, in ``shared_divider`` form
+     - two quotient bits of the stage
+     - the next two bits of the stage
+   * - ``fusion_normalizer``
+     - weight products and fusion divide
+     - products of lanes 0 and 1, and two quotient bits a stage
+     - product of lane 2, and the next two bits
+
+Every operand of a second cycle has the value that it had in the first. An
+operand held in a register that the beat's own arrival loads keeps its value,
+because the next beat arrives two cycles later at the earliest. An operand that
+can change sooner is captured in the first cycle. This covers the divider
+results, which are valid for one cycle only, and R, which the airlight
+estimator can replace in any cycle. A frame constant (the airlight, t0, w_min
+and the lane enables) is taken where it is used, in a register that the
+frame's first beat loads when it reaches that cycle, so a beat of the older
+frame has always passed it. The radix-2 steps of ``shared_divider`` give the
+same quotient as the radix-4 steps of release 1.0, because a radix-4 digit is
+two restoring radix-2 bits. Saturation is decided before the steps, by
+comparing the dividend shifted right by Q with the divisor, for every Q.
+
+Every unit keeps the cycles at which it takes its inputs and delivers its
+results, so the latency of each unit and of the block is unchanged. A split
+product uses the cycles of the two registers that release 1.0 already had: the
+first half is registered where both halves were, and the second half is added
+where the halves were summed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - lane cycles
+     - cycles
+   * - ``input_stage``, beat to the lanes
+     - before cycle 0
+     - 2
+   * - ``dark_channel``, ``airlight_estimator``
+     - 0 to 5
+     - 6
+   * - ``box_moments``
+     - 6 to 10
+     - 5
+   * - ``coefficient_divider``, ``shared_divider``
+     - 11 to 23
+     - 13
+   * - ``coefficient_filter``
+     - 24 to 29
+     - 6
+   * - ``scatter_inverter``
+     - 30 to 37
+     - 8
+   * - ``fusion_normalizer``, products, sums, divide and output register
+     - after cycle 37
+     - 10
+   * - total L
+     -
+     - 50
 
 Input cadence and flush
 -----------------------

@@ -17,9 +17,9 @@ export FLOW_THREADS
 OPENROAD := openroad -no_init -exit -threads $(FLOW_THREADS)
 stage = mkdir -p $(BUILD)/logs && $(OPENROAD) -log $(BUILD)/logs/$(1).log flow/$(1).tcl
 
-.PHONY: synth floorplan macros pins scan pdn global-place stitch place cts global-route route repair final gds image congestion \
+.PHONY: unit-breakdown synth floorplan macros pins scan pdn global-place stitch place cts global-route route repair final gds image congestion \
   eco-place eco-route eco-final eco-gds eco \
-  check-floorplan check-floorplan-fault ci-flow early clean-flow
+  check-floorplan check-floorplan-fault check-spares check-spares-fault ci-flow early clean-flow
 
 # Content of each stage's own inputs
 # A stage is redone when the content of its scripts or constraints changes, not
@@ -31,7 +31,7 @@ INPUTS_pins := flow/pins.tcl $(FLOW_COMMON)
 INPUTS_scan := flow/scan.tcl $(FLOW_COMMON)
 INPUTS_pdn := flow/pdn.tcl $(FLOW_COMMON)
 INPUTS_global_place := flow/global_place.tcl $(FLOW_COMMON) $(CONSTRAINTS)
-INPUTS_stitch := flow/stitch.tcl $(FLOW_COMMON)
+INPUTS_stitch := flow/stitch.tcl flow/spares.tcl flow/input_diodes.tcl $(FLOW_COMMON)
 INPUTS_detail_place := flow/detail_place.tcl $(FLOW_COMMON) $(CONSTRAINTS)
 INPUTS_cts := flow/cts.tcl $(FLOW_COMMON) $(CONSTRAINTS)
 INPUTS_global_route := flow/global_route.tcl $(FLOW_COMMON) $(CONSTRAINTS)
@@ -165,6 +165,21 @@ check-floorplan-fault: $(BUILD)/8_place.odb
 ci-flow: $(BUILD)/6_global_place.odb $(BUILD)/8_place.odb
 	$(call stage,ci_checks)
 	CHECK_DB=$(BUILD)/8_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+	CHECK_DB=$(BUILD)/8_place.odb $(OPENROAD) scripts/check_spares.tcl
+
+# Spare cells and input diodes, placed and final
+check-spares: $(BUILD)/8_place.odb $(BUILD)/13_final.odb $(BUILD)/16_eco_final.odb
+	for db in $^; do \
+	  CHECK_DB=$$db $(OPENROAD) scripts/check_spares.tcl || exit 1; done
+
+# Show that the spare check fails on a broken group and a missing diode
+check-spares-fault: $(BUILD)/8_place.odb
+	START_DB=$(BUILD)/8_place.odb FAULT_DB=$(BUILD)/broken_spares.odb $(OPENROAD) tests/cases/break_spares.tcl
+	! CHECK_DB=$(BUILD)/broken_spares.odb $(OPENROAD) scripts/check_spares.tcl > $(BUILD)/logs/check_spares_fault.log
+	grep -q "spare_0_0_nand2_a is not dont_touch" $(BUILD)/logs/check_spares_fault.log
+	grep -q "spare_1_1_mux2/S is not tied low" $(BUILD)/logs/check_spares_fault.log
+	grep -q "input clk has no diode" $(BUILD)/logs/check_spares_fault.log
+	@echo "check-spares-fault: the check failed on all three faults"
 
 # Constraints and taps on the placed database
 early: $(BUILD)/8_place.odb
@@ -188,6 +203,12 @@ function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
 
 # Four-state reset check on the synthesized netlist
+# Cells and flip-flops by unit
+unit-breakdown:
+	mkdir -p $(BUILD)/units
+	FLOW_BUILD=$(BUILD)/units RTL_FILES="$(RTL_FILES)" yosys -q -l $(BUILD)/units/synth.log -c scripts/unit_breakdown.tcl
+	$(PYTHON) scripts/unit_table.py $(BUILD)/units/unit_stat.txt | tee $(BUILD)/units/unit_table.txt
+
 fourstate: $(BUILD)/synth.v
 	tests/fourstate/run_fourstate.sh $(BUILD)/synth.v $(BUILD)/fourstate
 
@@ -374,8 +395,7 @@ check-chains-fault: $(BUILD)/8_place.odb
 	grep -F "check: FAIL chain 0 from scan_in[0] ends at scan_out[1]" $(BUILD)/logs/broken_chain.log
 
 # Everything that every landing runs
-ci: function ci-flow early eco-budget-fault check-floorplan-fault check-chains-fault fourstate fourstate-fault
-	@echo "ci: function, flow gate, early sign-off of both revisions, ECO budget fault, floorplan fault, chain fault, four-state and its fault"
-	@echo "8 passed, 0 failed"
+ci: function ci-flow early eco-budget-fault check-floorplan-fault check-spares-fault check-chains-fault fourstate fourstate-fault
+	@echo "ci: passed $^"
 
 .PHONY: function fourstate fourstate-fault ci eco-budget-fault scan-shift scan-shift-fault check-chains-fault views views-base views-eco check-views check-views-base check-views-eco check-views-fault clock-report check-final fourstate-final signoff power-sources

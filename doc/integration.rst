@@ -195,6 +195,16 @@ of a port path. At the top level, balance your registers against that mean
 report of ``make signoff``). The macros inside are clocked 1.0 to 1.3 ns
 (slow) ahead of their lane's registers by design.
 
+Antenna protection
+------------------
+
+Every input port of the block has an antenna diode on its net beside the pin,
+so the wire that you route to an input pin can be of any length. The outputs
+have none. A long top-level wire from a ``fused_*``, ``ring_out`` or
+``scan_out`` pin to a gate of yours puts the charge on your gate, not on the
+block, so protect those gates in your own routing with a diode or a layer
+jump near the gate.
+
 Power
 -----
 

@@ -652,6 +652,71 @@ north-row macros is kept clear of dense logic, with its Metal2 and Metal4
 tracks open, so that the interface ECO can bring the fused output to the north
 edge there.
 
+Spare cells and input diodes
+----------------------------
+
+Spare gates are spread over the logic band for metal-only changes after tape-out.
+The stitch stage places them after global placement, at the centres of a grid
+of 31 columns of 205 um across the core and 4 rows of 209 um up the band, and
+detailed placement then legalizes each group among the logic. Each group holds
+the cells below, with every input tied low by one of two ``sg13g2_tielo``
+cells of its own, so that neither drives more than 8 inputs. The cells and
+their tie nets are marked dont_touch, so the repair steps never size, buffer
+or remove them. Spare flip-flops are not included. A flip-flop would need a
+clock from the tree and a place on a scan chain, and a dont_touch flip-flop
+stops the tree builder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - in each group
+     - in the block
+   * - ``sg13g2_inv_2``
+     - 1
+     - 124
+   * - ``sg13g2_buf_2``
+     - 1
+     - 124
+   * - ``sg13g2_nand2_2``
+     - 2
+     - 248
+   * - ``sg13g2_nor2_2``
+     - 1
+     - 124
+   * - ``sg13g2_a21oi_2``
+     - 1
+     - 124
+   * - ``sg13g2_mux2_2``
+     - 1
+     - 124
+   * - ``sg13g2_tielo``
+     - 2
+     - 248
+   * - total
+     - 9
+     - 1,116
+
+A group is named ``spare_<row>_<column>_<cell>``, with row 0 at the south of
+the band and column 0 at the west. To use a spare in a metal-only change, cut
+its input from the tie net in the wiring, connect the inputs and the output to
+the nets of the change, and leave the base layers as they are. The spares of
+one group lie within 40 um of each other, so one group can replace a small
+cone of logic. Pick the group nearest the nets that you change.
+
+Each input port's net has an ``sg13g2_antennanp`` diode named
+``input_diode_<port>``, on the free site nearest its pin. The diode protects
+the gates inside from the charge that the top level's wire to the pin collects
+during its own etch. The pins at the south edge lie between macro columns,
+where the channels have no rows, so the row at the core's south edge is kept
+in each channel for their diodes. A blockage keeps global placement out of
+those rows and is removed once the diodes are fixed.
+
+``scripts/check_spares.tcl`` checks both on a database: the mix and the ties
+of every group, dont_touch, a full grid, a share of 0.8% to 1.5% of the cells,
+and a diode within 40 um of every input pin. ``make check-spares`` runs it on
+the placed and final databases of both revisions.
+
 Interface ECO
 -------------
 

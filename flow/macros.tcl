@@ -64,13 +64,19 @@ for {set column 0} {$column < 5} {incr column} {
   set x1 [expr {$core_lx + $west_channel + $column * $column_pitch + $macro_width}]
   lappend channels [list $x1 [expr {$x1 + $channel}]]
 }
+# The row at the south edge stays for the diodes of the pins there, under a
+# blockage that keeps global placement out of it.
 set removed 0
 foreach row [$block getRows] {
   set box [$row getBBox]
   foreach span $channels {
     if {[$box xMin] >= [dbu [lindex $span 0]] && [$box xMax] <= [dbu [lindex $span 1]]} {
-      odb::dbRow_destroy $row
-      incr removed
+      if {[$box yMin] == [$core yMin]} {
+        create_blockage -region [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+      } else {
+        odb::dbRow_destroy $row
+        incr removed
+      }
       break
     }
   }

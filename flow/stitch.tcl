@@ -1,4 +1,4 @@
-# Scan chain stitching
+# Scan chains, spare cells and input diodes
 source flow/common.tcl
 load_stage 6_global_place
 
@@ -268,5 +268,10 @@ set channel [open $reports/scan_chains.txt w]
 puts $channel [join $lines "\n"]
 close $channel
 puts [join $lines "\n"]
+
+# Add spare cells and input diodes
+source flow/spares.tcl
+source flow/input_diodes.tcl
+global_connect
 
 save_stage 7_stitch

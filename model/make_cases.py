@@ -774,6 +774,91 @@ def extremes():
     return run
 
 
+def constants():
+    run = Builder('constants', 13)
+    run.both_resets()
+    base = small(16, 16)
+    run.configure(base)
+
+    # Leave the ring free for an update just after the first frame flag
+    run.wait(4 * 221)
+    frame = run.scene_frame(haze=60, gap_after=2)
+
+    def follow(config, haze, lead):
+        # Commit the next frame's configuration lead cycles after the last
+        # frame flag, then start that frame 2 cycles after the last flush beat.
+        nonlocal frame
+        update = frame['start'] + lead
+        op = run.ring_op(config, start=4 * (-(-update // 4) - 221) + 2)
+        if not frame['start'] < op['update_cycle'] < run.now - READY_MAX:
+            raise model.Ambiguous('update at cycle %d is not certain for the frame at cycle %d'
+                                  % (op['update_cycle'], run.now))
+        run.config = config
+        frame = run.scene_frame(haze=haze, gap_after=2)
+
+    # Estimated airlights, bright after dark
+    config = base.copy(w_min=200).lane(0, t0=900).lane(1, t0=40).lane(2, t0=500)
+    follow(config, 700, 2)
+
+    # Fixed airlight on lane 1
+    config = config.copy(w_min=5)
+    config = config.lane(0, t0=60).lane(1, t0=950, use_fixed=1, fixed_airlight=880)
+    config = config.lane(2, t0=300, omega=255)
+    follow(config, 90, 40)
+
+    # Lane 1 back on its estimate, fixed airlight on lane 0, lane 2 off
+    config = config.copy(w_min=120)
+    config = config.lane(0, t0=700, use_fixed=1, fixed_airlight=260)
+    config = config.lane(1, t0=200, use_fixed=0, epsilon=4000).lane(2, t0=1000, enable=0)
+    follow(config, 660, 4)
+
+    # Lane 2 on again with its fixed airlight
+    config = config.copy(w_min=60)
+    config = config.lane(0, t0=250, use_fixed=0).lane(1, t0=650, epsilon=3)
+    config = config.lane(2, t0=80, enable=1, fixed_airlight=450)
+    follow(config, 40, 80)
+
+    # Lane 0 off, fixed airlight on lane 1
+    config = config.copy(w_min=255)
+    config = config.lane(0, t0=1000, enable=0).lane(1, t0=120, use_fixed=1, fixed_airlight=150)
+    config = config.lane(2, t0=700, omega=120)
+    follow(config, 600, 8)
+
+    # Lane 0 on again, zero fields acting as 1
+    config = config.copy(w_min=0)
+    config = config.lane(0, t0=0, enable=1, fixed_airlight=980).lane(1, t0=850, use_fixed=0)
+    config = config.lane(2, t0=350, epsilon=900)
+    follow(config, 120, 24)
+
+    # Fixed airlights on every lane
+    config = config.copy(w_min=90)
+    config = config.lane(0, t0=450, use_fixed=1, fixed_airlight=100, omega=160)
+    config = config.lane(1, t0=300, use_fixed=1, fixed_airlight=1000)
+    config = config.lane(2, t0=900, use_fixed=1, fixed_airlight=600)
+    follow(config, 720, 2)
+
+    # Estimated airlights on every lane
+    config = config.copy(w_min=30)
+    config = config.lane(0, t0=800, use_fixed=0).lane(1, t0=500, use_fixed=0)
+    config = config.lane(2, t0=150, use_fixed=0)
+    follow(config, 200, 60)
+
+    # Lanes 1 and 2 off
+    config = config.copy(w_min=150)
+    config = config.lane(0, t0=30, omega=240).lane(1, t0=990, enable=0).lane(2, t0=600, enable=0)
+    follow(config, 750, 12)
+
+    # Lanes 1 and 2 on again, lane 0 fixed
+    config = config.copy(w_min=10)
+    config = config.lane(0, t0=550, use_fixed=1, fixed_airlight=720)
+    config = config.lane(1, t0=100, enable=1, fixed_airlight=330)
+    config = config.lane(2, t0=820, enable=1, fixed_airlight=40)
+    follow(config, 70, 6)
+    run.configure(base)
+    run.configure(base)
+    return run
+
+
 LIMIT_BANDS = [(32600, 32766), (32767, 32950), (65300, 65533), (65534, 65800), (100000, 1 << 60)]
 
 
@@ -878,7 +963,7 @@ def b_limit_frame(base, width=12, height=8):
 
 
 RUNS = [workload, cadence, uneven, ring, resets, sweep_both, sweep_alone, blanking,
-        faults, lanes, fullwidth, extremes]
+        faults, lanes, fullwidth, extremes, constants]
 
 
 def box_image(bright=908, background=907, dark=11):

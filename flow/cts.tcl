@@ -18,6 +18,17 @@ foreach macro $macros {
 }
 puts "flow: detached the clock pins of [llength $macros] macros"
 
+# Detach the clock ports' diodes
+# The tree builder would move them to a leaf as sinks. They go back on the
+# port nets once the trees are built.
+set clock_diodes {}
+foreach port {clk ring_clk} {
+  set diode [$block findInst input_diode_$port]
+  $diode setDoNotTouch 0
+  [$diode findITerm A] disconnect
+  dict set clock_diodes $port $diode
+}
+
 # Build the pixel and ring clock trees
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
@@ -58,6 +69,12 @@ foreach inst [$block getInsts] {
   incr split
 }
 puts "flow: split $split tree buffers above fanout $cts_cluster_size"
+
+# Put the clock ports' diodes back
+dict for {port diode} $clock_diodes {
+  [$diode findITerm A] connect [[$block findBTerm $port] getNet]
+  $diode setDoNotTouch 1
+}
 global_connect
 
 # Legalize the tree

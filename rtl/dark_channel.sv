@@ -1,8 +1,9 @@
 // Dark channel and raw transmission of stage A
 
 module dark_channel (
+  input  logic clk,
   input  logic [5:0] stage_clock,
-  input  logic [1:0] stage_active,
+  input  logic [4:0] stage_active,
   input  logic [10:0] beat_column,
   input  logic [10:0] beat_row,
   input  logic [9:0] beat_intensity,
@@ -150,17 +151,41 @@ module dark_channel (
   end
 
   // Scale by omega over the airlight
+  // The product is formed in two cycles from one set of partial products.
+  // Cycle 4 registers the low five bits of the dark channel times R, and
+  // cycle 5 adds the high five bits times R to it. R is held from cycle 4,
+  // because the airlight estimator can replace it between the two halves.
+  logic high_half;
+  logic [4:0] dark_half;
+  logic [27:0] held_reciprocal;
+  logic [27:0] reciprocal;
   logic [32:0] product_low;
-  logic [32:0] product_high;
   logic [37:0] product;
   logic [19:0] haze;
 
-  always_ff @(posedge stage_clock[4]) begin
-    product_low <= dark[4:0] * omega_reciprocal;
-    product_high <= dark[9:5] * omega_reciprocal;
+  // Mark cycle 5 in a copy of the active bit
+  // The copy keeps the wide operand select off the loads of the lane's own
+  // bit. It has no reset, so it clears at the first clock edge of a reset.
+  (* keep *) always_ff @(posedge clk) begin
+    high_half <= stage_active[4];
   end
 
-  assign product = {5'd0, product_low} + {product_high, 5'd0};
+  assign dark_half = high_half ? dark[9:5] : dark[4:0];
+  assign reciprocal = high_half ? held_reciprocal : omega_reciprocal;
+
+  // Sum the partial products
+  always_comb begin
+    product = high_half ? {5'd0, product_low} : 38'd0;
+    for (int k = 0; k < 5; k++) begin
+      product = product + ({10'd0, dark_half[k] ? reciprocal : 28'd0} << (k + 5));
+    end
+  end
+
+  always_ff @(posedge stage_clock[4]) begin
+    product_low <= product[37:5];
+    held_reciprocal <= omega_reciprocal;
+  end
+
   assign haze = product[37:18];
 
   always_ff @(posedge stage_clock[5]) begin

@@ -176,8 +176,9 @@ module slice_lane
   );
 
   dark_channel u_dark_channel (
+    .clk(clk),
     .stage_clock(stage_clock[5:0]),
-    .stage_active(stage_active[1:0]),
+    .stage_active(stage_active[4:0]),
     .beat_column(beat_column),
     .beat_row(beat_row),
     .beat_intensity(beat_intensity),

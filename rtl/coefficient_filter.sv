@@ -225,7 +225,7 @@ module coefficient_filter (
   logic signed [18:0] recent_column;
   logic signed [20:0] next_total;
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     update_a <= phase[5];
   end
 
@@ -296,16 +296,40 @@ module coefficient_filter (
   end
 
   // Multiply the a sum by the centre intensity
+  // The product is formed in two cycles from one set of partial products.
+  // Cycle 28 registers the a sum times the low five bits of the centre
+  // intensity, and cycle 29 adds the high five bits and the b sum. Both
+  // operands load in cycle 27 and hold through cycle 29, because the next beat
+  // arrives two cycles later at the earliest.
+  logic low_half;
+  logic [4:0] centre_half;
   logic signed [26:0] refined_low;
-  logic signed [26:0] refined_high;
+  logic signed [32:0] refined_total;
+
+  // Mark cycle 28 in its own copy
+  // The subtractor select update_a holds the same value. Both registers carry
+  // the keep attribute, because synthesis would otherwise merge them and hang
+  // the subtractor fanout on the product path.
+  (* keep *) always_ff @(posedge clk) begin
+    low_half <= phase[5];
+  end
+
+  assign centre_half = low_half ? centre_intensity[4:0] : centre_intensity[9:5];
+
+  // Sum the partial products
+  always_comb begin
+    refined_total = low_half ? 33'sd0 : 33'(refined_low) + (33'(sum_b_pipe) <<< 10);
+    for (int k = 0; k < 5; k++) begin
+      refined_total = refined_total + (centre_half[k] ? 33'(sum_a) <<< (k + 5) : 33'sd0);
+    end
+  end
 
   always_ff @(posedge stage_clock[28]) begin
-    refined_low <= sum_a * $signed({1'b0, centre_intensity[4:0]});
-    refined_high <= sum_a * $signed({1'b0, centre_intensity[9:5]});
+    refined_low <= refined_total[31:5];
   end
 
   always_ff @(posedge stage_clock[29]) begin
-    refined_sum <= 33'(refined_low) + (33'(refined_high) <<< 5) + (33'(sum_b_pipe) <<< 10);
+    refined_sum <= refined_total;
   end
 
 endmodule

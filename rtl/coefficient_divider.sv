@@ -29,49 +29,39 @@ module coefficient_divider (
     end
   end
 
-  // Scale the moments and split the products
-  logic [29:0] scaled_product;
-  logic [30:0] scaled_square;
-  logic [22:0] cross_low;
-  logic [21:0] cross_high;
-  logic [22:0] square_low;
-  logic [21:0] square_high;
-
   // Multiply SI by SI in cycle 10 and by Sp in cycle 11
   logic [14:0] multiplier;
-  logic [22:0] shared_low;
-  logic [21:0] shared_high;
+  logic [29:0] shared_product;
+  logic [29:0] square;
+  logic [29:0] cross_product;
 
   assign multiplier = stage_active[10] ? sum_intensity : sum_transmission;
-  assign shared_low = sum_intensity * multiplier[7:0];
-  assign shared_high = sum_intensity * multiplier[14:8];
+  assign shared_product = sum_intensity * multiplier;
+
+  always_ff @(posedge stage_clock[10]) begin
+    square <= shared_product;
+  end
+
+  // Scale the moments
+  logic [29:0] scaled_product;
+  logic [30:0] scaled_square;
 
   always_ff @(posedge stage_clock[11]) begin
     scaled_product <= {sum_product, 4'd0} + {1'b0, sum_product, 3'd0} + {5'd0, sum_product};
     scaled_square <= {1'b0, sum_square, 4'd0} + {2'd0, sum_square, 3'd0} + {6'd0, sum_square}
                    + {5'd0, epsilon_term};
-    cross_low <= shared_low;
-    cross_high <= shared_high;
-  end
-
-  always_ff @(posedge stage_clock[10]) begin
-    square_low <= shared_low;
-    square_high <= shared_high;
+    cross_product <= shared_product;
   end
 
   // Form the numerator magnitude and the denominator
   // Both differences are formed at once and the sign picks one, to keep the
   // absolute value off the adder path.
-  logic [29:0] cross_product;
-  logic [29:0] square;
   logic [30:0] numerator;
   logic [30:0] numerator_negated;
   logic negative_now;
   logic [29:0] magnitude;
   logic [29:0] denominator;
 
-  assign cross_product = {7'd0, cross_low} + {cross_high, 8'd0};
-  assign square = {7'd0, square_low} + {square_high, 8'd0};
   assign numerator = {1'b0, scaled_product} - {1'b0, cross_product};
   assign numerator_negated = {1'b0, cross_product} - {1'b0, scaled_product};
   assign negative_now = numerator[30];

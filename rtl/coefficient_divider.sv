@@ -54,18 +54,14 @@ module coefficient_divider (
   end
 
   // Form the numerator magnitude and the denominator
-  // Both differences are formed at once and the sign picks one, to keep the
-  // absolute value off the adder path.
   logic [30:0] numerator;
-  logic [30:0] numerator_negated;
   logic negative_now;
   logic [29:0] magnitude;
   logic [29:0] denominator;
 
   assign numerator = {1'b0, scaled_product} - {1'b0, cross_product};
-  assign numerator_negated = {1'b0, cross_product} - {1'b0, scaled_product};
   assign negative_now = numerator[30];
-  assign magnitude = negative_now ? numerator_negated[29:0] : numerator[29:0];
+  assign magnitude = (numerator[29:0] ^ {30{negative_now}}) + 30'(negative_now);
   assign denominator = 30'(scaled_square - {1'b0, square});
 
   // Divide with a 15-bit quotient

@@ -110,7 +110,7 @@ module coefficient_divider (
 
   // Hold the intensity sum and the quotient for the product
   // The quotient is valid in cycle 21 only, so it is captured there for the
-  // high half in cycle 22.
+  // low half in cycle 22.
   logic [14:0] multiplicand;
   logic [14:0] quotient_held;
 
@@ -140,26 +140,29 @@ module coefficient_divider (
     end
   end
 
-  // Subtract a times the intensity sum, low quotient bits first
+  // Subtract a times the intensity sum, high quotient bits first
+  // The first cycle works on the mean term over 256, which is exact because
+  // its low ten bits are zero. The second cycle shifts that back, so the
+  // product is never shifted and no select sits behind the multiplier.
   logic [7:0] multiplier_bits;
   logic [22:0] partial_product;
   logic [31:0] base;
-  logic [31:0] addend;
   logic subtract;
   logic [32:0] total;
   logic offset_clock;
   logic signed [31:0] centred;
 
-  assign multiplier_bits = first_half[0] ? quotient[7:0] : {1'b0, quotient_held[14:8]};
+  assign multiplier_bits = first_half[0] ? {1'b0, quotient[14:8]} : quotient_held[7:0];
   assign partial_product = multiplicand * multiplier_bits;
-  assign base = first_half[1] ? {7'd0, delay[4].transmission, 10'd0} : centred;
-  assign addend = first_half[2] ? {9'd0, partial_product} : {1'b0, partial_product, 8'd0};
+  assign base[31:17] = first_half[1] ? 15'd0 : centred[23:9];
+  assign base[16:0] = first_half[2] ? {delay[4].transmission, 2'd0} : {centred[8:0], 8'd0};
 
   // Add or subtract with one adder
   // The low bit of the wider sum carries in the 1 of the two's complement.
   assign subtract = !delay[4].negative;
-  assign total = {base, 1'b1} + {addend ^ {32{subtract}}, subtract};
+  assign total = {base, 1'b1} + {{9'd0, partial_product} ^ {32{subtract}}, subtract};
 
+  // Load the centred value in both cycles
   clock_gate u_gate_offset (
     .clk(clk),
     .enable(stage_active[21] || stage_active[22]),

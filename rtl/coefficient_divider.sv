@@ -54,14 +54,14 @@ module coefficient_divider (
   end
 
   // Form the numerator magnitude and the denominator
-  logic [30:0] numerator;
+  // When the cross product is the larger, both operands are inverted, which
+  // turns the subtraction around and needs no negation after it.
   logic negative_now;
   logic [29:0] magnitude;
   logic [29:0] denominator;
 
-  assign numerator = {1'b0, scaled_product} - {1'b0, cross_product};
-  assign negative_now = numerator[30];
-  assign magnitude = (numerator[29:0] ^ {30{negative_now}}) + 30'(negative_now);
+  assign negative_now = scaled_product < cross_product;
+  assign magnitude = (scaled_product ^ {30{negative_now}}) - (cross_product ^ {30{negative_now}});
   assign denominator = 30'(scaled_square - {1'b0, square});
 
   // Divide with a 15-bit quotient

@@ -2,9 +2,10 @@
 
 module coefficient_divider (
   input  logic clk,
+  input  logic scan_en,
   input  logic [23:10] stage_clock,
   input  logic divider_clock,
-  input  logic [19:10] stage_active,
+  input  logic [22:10] stage_active,
   input  logic frame_start,
   input  logic [15:0] cfg_epsilon,
   input  logic [14:0] sum_intensity,
@@ -28,53 +29,39 @@ module coefficient_divider (
     end
   end
 
-  // Scale the moments and split the products
-  logic [29:0] scaled_product;
-  logic [30:0] scaled_square;
-  logic [22:0] cross_low;
-  logic [21:0] cross_high;
-  logic [22:0] square_low;
-  logic [21:0] square_high;
-
   // Multiply SI by SI in cycle 10 and by Sp in cycle 11
   logic [14:0] multiplier;
-  logic [22:0] shared_low;
-  logic [21:0] shared_high;
+  logic [29:0] shared_product;
+  logic [29:0] square;
+  logic [29:0] cross_product;
 
   assign multiplier = stage_active[10] ? sum_intensity : sum_transmission;
-  assign shared_low = sum_intensity * multiplier[7:0];
-  assign shared_high = sum_intensity * multiplier[14:8];
+  assign shared_product = sum_intensity * multiplier;
+
+  always_ff @(posedge stage_clock[10]) begin
+    square <= shared_product;
+  end
+
+  // Scale the moments
+  logic [29:0] scaled_product;
+  logic [30:0] scaled_square;
 
   always_ff @(posedge stage_clock[11]) begin
     scaled_product <= {sum_product, 4'd0} + {1'b0, sum_product, 3'd0} + {5'd0, sum_product};
     scaled_square <= {1'b0, sum_square, 4'd0} + {2'd0, sum_square, 3'd0} + {6'd0, sum_square}
                    + {5'd0, epsilon_term};
-    cross_low <= shared_low;
-    cross_high <= shared_high;
-  end
-
-  always_ff @(posedge stage_clock[10]) begin
-    square_low <= shared_low;
-    square_high <= shared_high;
+    cross_product <= shared_product;
   end
 
   // Form the numerator magnitude and the denominator
-  // Both differences are formed at once and the sign picks one, to keep the
-  // absolute value off the adder path.
-  logic [29:0] cross_product;
-  logic [29:0] square;
-  logic [30:0] numerator;
-  logic [30:0] numerator_negated;
+  // When the cross product is the larger, both operands are inverted, which
+  // turns the subtraction around and needs no negation after it.
   logic negative_now;
   logic [29:0] magnitude;
   logic [29:0] denominator;
 
-  assign cross_product = {7'd0, cross_low} + {cross_high, 8'd0};
-  assign square = {7'd0, square_low} + {square_high, 8'd0};
-  assign numerator = {1'b0, scaled_product} - {1'b0, cross_product};
-  assign numerator_negated = {1'b0, cross_product} - {1'b0, scaled_product};
-  assign negative_now = numerator[30];
-  assign magnitude = negative_now ? numerator_negated[29:0] : numerator[29:0];
+  assign negative_now = scaled_product < cross_product;
+  assign magnitude = (scaled_product ^ {30{negative_now}}) - (cross_product ^ {30{negative_now}});
   assign denominator = 30'(scaled_square - {1'b0, square});
 
   // Divide with a 15-bit quotient
@@ -95,7 +82,7 @@ module coefficient_divider (
   // Carry the sums and the sign past the divider
   // Every register holds its beat for two cycles, because beats are at
   // least two cycles apart, so one register every other cycle is enough.
-  for (genvar k = 0; k < 6; k++) begin : delay
+  for (genvar k = 0; k < 5; k++) begin : delay
     logic [14:0] transmission;
     logic [14:0] intensity;
     logic negative;
@@ -112,47 +99,79 @@ module coefficient_divider (
     end else begin : gen_shift
       always_ff @(posedge stage_clock[11 + 2 * k]) begin
         transmission <= delay[k-1].transmission;
+        intensity <= delay[k-1].intensity;
       end
 
-      if (k < 5) begin : gen_early
-        always_ff @(posedge stage_clock[11 + 2 * k]) begin
-          intensity <= delay[k-1].intensity;
-        end
-
-        always_ff @(posedge stage_clock[12 + 2 * k]) begin
-          negative <= delay[k-1].negative;
-        end
+      always_ff @(posedge stage_clock[12 + 2 * k]) begin
+        negative <= delay[k-1].negative;
       end
     end
   end
 
-  // Sign a and multiply it by the intensity sum
-  logic signed [15:0] coefficient_next;
-  logic signed [15:0] coefficient_late;
-  logic [22:0] offset_low;
-  logic [21:0] offset_high;
+  // Hold the intensity sum and the quotient for the product
+  // The quotient is valid in cycle 21 only, so it is captured there for the
+  // low half in cycle 22.
+  logic [14:0] multiplicand;
+  logic [14:0] quotient_held;
+
+  always_ff @(posedge stage_clock[20]) begin
+    multiplicand <= delay[4].intensity;
+  end
 
   always_ff @(posedge stage_clock[21]) begin
-    coefficient_next <= delay[4].negative ? -$signed({1'b0, quotient}) : $signed({1'b0, quotient});
-    offset_low <= delay[4].intensity * quotient[7:0];
-    offset_high <= delay[4].intensity * quotient[14:8];
+    quotient_held <= quotient;
   end
 
-  // Subtract a times the intensity sum
-  logic [29:0] offset;
-  logic signed [31:0] centred;
-  logic signed [31:0] mean_term;
-
-  assign offset = {7'd0, offset_low} + {offset_high, 8'd0};
-  assign mean_term = $signed({7'd0, delay[5].transmission, 10'd0});
+  // Sign a
+  logic signed [15:0] coefficient_late;
 
   always_ff @(posedge stage_clock[22]) begin
-    if (delay[4].negative) begin
-      centred <= mean_term + $signed({2'd0, offset});
-    end else begin
-      centred <= mean_term - $signed({2'd0, offset});
+    coefficient_late <= delay[4].negative ? -$signed({1'b0, quotient_held}) : $signed({1'b0, quotient_held});
+  end
+
+  // Copy the first-cycle flag for each operand
+  // The flag selects wide operands, so it is kept in separate registers to
+  // bound each fanout. The keep attribute stops their merge.
+  logic [2:0] first_half;
+
+  for (genvar g = 0; g < 3; g++) begin : first_copy
+    (* keep *) always_ff @(posedge clk) begin
+      first_half[g] <= stage_active[20];
     end
-    coefficient_late <= coefficient_next;
+  end
+
+  // Subtract a times the intensity sum, high quotient bits first
+  // The first cycle works on the mean term over 256, which is exact because
+  // its low ten bits are zero. The second cycle shifts that back, so the
+  // product is never shifted and no select sits behind the multiplier.
+  logic [7:0] multiplier_bits;
+  logic [22:0] partial_product;
+  logic [31:0] base;
+  logic subtract;
+  logic [32:0] total;
+  logic offset_clock;
+  logic signed [31:0] centred;
+
+  assign multiplier_bits = first_half[0] ? {1'b0, quotient[14:8]} : quotient_held[7:0];
+  assign partial_product = multiplicand * multiplier_bits;
+  assign base[31:17] = first_half[1] ? 15'd0 : centred[23:9];
+  assign base[16:0] = first_half[2] ? {delay[4].transmission, 2'd0} : {centred[8:0], 8'd0};
+
+  // Add or subtract with one adder
+  // The low bit of the wider sum carries in the 1 of the two's complement.
+  assign subtract = !delay[4].negative;
+  assign total = {base, 1'b1} + {{9'd0, partial_product} ^ {32{subtract}}, subtract};
+
+  // Load the centred value in both cycles
+  clock_gate u_gate_offset (
+    .clk(clk),
+    .enable(stage_active[21] || stage_active[22]),
+    .test_enable(scan_en),
+    .gated_clk(offset_clock)
+  );
+
+  always_ff @(posedge offset_clock) begin
+    centred <= $signed(total[32:1]);
   end
 
   // Divide by 25600 and clamp b

@@ -244,8 +244,8 @@ run on the ungated clock, and the delayed bit is reset with the others.
      - high five bits, added with the b sum into the refined sum
    * - ``coefficient_divider``
      - 15 x 8 bit product of the intensity sum and the quotient
-     - low eight quotient bits, registered
-     - high seven bits, added with the mean term into the centred value
+     - high seven quotient bits, with the mean term over 256, registered
+     - low eight bits, added into the centred value
    * - ``shared_divider``
      - radix-2 step, two a cycle
      - two quotient bits of the stage

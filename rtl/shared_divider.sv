@@ -1,4 +1,4 @@
-// Two-cycle radix-4 divider
+// Two-cycle restoring divider
 
 module shared_divider #(
   parameter int DIVIDEND_WIDTH = 40,
@@ -12,19 +12,21 @@ module shared_divider #(
   output logic [QUOTIENT_WIDTH-1:0] quotient
 );
 
-  // An operand spends two cycles in the register of each stage. In the
-  // first, the stage steps it back into its own register, and in the second
+  // An operand spends two cycles in the register of each stage and retires
+  // two quotient bits in each, by two radix-2 steps in series. In the first
+  // cycle the stage steps it back into its own register, and in the second
   // it steps it into the next register. stage_arrival[s] marks the cycle in
-  // which the stage before loads register s, and the clock must run in it.
-  // The first step is radix-2, because the quotient width is odd, and that
-  // cycle forms 3d.
+  // which the stage before loads register s, and the clock must run in that
+  // cycle and the next. The operand register's own cycle retires the head
+  // bits, one for a quotient width of 4k+3 and two for 4k.
   localparam int STAGES = (QUOTIENT_WIDTH + 1) / 4;
+  localparam int HEAD_BITS = QUOTIENT_WIDTH + 2 - 4 * STAGES;
   localparam int WIDTH = DIVISOR_WIDTH;
   localparam int HIGH_WIDTH = DIVIDEND_WIDTH - QUOTIENT_WIDTH;
 
   // Check the widths
-  if (QUOTIENT_WIDTH % 4 != 3) begin : gen_quotient_check
-    $error("shared_divider: quotient width must be 4k+3");
+  if (HEAD_BITS < 1 || HEAD_BITS > 2) begin : gen_quotient_check
+    $error("shared_divider: quotient width must be 4k or 4k+3");
   end
 
   if (HIGH_WIDTH > DIVISOR_WIDTH) begin : gen_dividend_check
@@ -34,33 +36,33 @@ module shared_divider #(
   logic [WIDTH-1:0] partial [STAGES+1];
   logic [QUOTIENT_WIDTH-1:0] bits [STAGES+1];
   logic [WIDTH-1:0] single [STAGES+1];
-  logic [WIDTH+1:0] triple [STAGES+1];
   logic overflow [STAGES+1];
   logic [WIDTH-1:0] partial_out [STAGES+1];
   logic [QUOTIENT_WIDTH-1:0] bits_out [STAGES+1];
-  logic [WIDTH+1:0] triple_out [STAGES+1];
   logic overflow_out [STAGES+1];
 
-  // Retire two quotient bits against d, 2d and 3d
-  function automatic logic [WIDTH+1:0] radix4(input logic [WIDTH-1:0] remainder, input logic [1:0] next,
-                                              input logic [WIDTH-1:0] d, input logic [WIDTH+1:0] d3);
-    logic [WIDTH+1:0] window;
-    logic [WIDTH+2:0] minus1;
-    logic [WIDTH+2:0] minus2;
-    logic [WIDTH+2:0] minus3;
+  // Retire one quotient bit against d
+  function automatic logic [WIDTH:0] radix2(input logic [WIDTH-1:0] remainder, input logic next,
+                                            input logic [WIDTH-1:0] d);
+    logic [WIDTH:0] window;
+    logic [WIDTH+1:0] trial;
     window = {remainder, next};
-    minus1 = {1'b0, window} - {3'b000, d};
-    minus2 = {1'b0, window} - {2'b00, d, 1'b0};
-    minus3 = {1'b0, window} - {1'b0, d3};
-    if (!minus3[WIDTH+2]) begin
-      return {minus3[WIDTH-1:0], 2'd3};
-    end else if (!minus2[WIDTH+2]) begin
-      return {minus2[WIDTH-1:0], 2'd2};
-    end else if (!minus1[WIDTH+2]) begin
-      return {minus1[WIDTH-1:0], 2'd1};
+    trial = {1'b0, window} - {2'b00, d};
+    if (trial[WIDTH+1]) begin
+      return {window[WIDTH-1:0], 1'b0};
     end else begin
-      return {window[WIDTH-1:0], 2'd0};
+      return {trial[WIDTH-1:0], 1'b1};
     end
+  endfunction
+
+  // Retire two quotient bits by two steps in series
+  function automatic logic [WIDTH+1:0] radix2_pair(input logic [WIDTH-1:0] remainder, input logic [1:0] next,
+                                                   input logic [WIDTH-1:0] d);
+    logic [WIDTH:0] first;
+    logic [WIDTH:0] second;
+    first = radix2(remainder, next[1], d);
+    second = radix2(first[WIDTH:1], next[0], d);
+    return {second[WIDTH:1], first[0], second[0]};
   endfunction
 
   // Register the operands
@@ -70,38 +72,40 @@ module shared_divider #(
     single[0] <= divisor;
   end
 
-  assign triple[0] = '0;
   assign overflow[0] = 1'b0;
 
-  // Take the top bit, three times the divisor and the overflow
-  logic [WIDTH:0] head_window;
-  logic [WIDTH+1:0] head_trial;
-  logic head_bit;
+  // Take the head bits and the overflow
+  if (HEAD_BITS == 1) begin : gen_head_single
+    logic [WIDTH:0] head;
 
-  assign head_window = {partial[0], bits[0][QUOTIENT_WIDTH-1]};
-  assign head_trial = {1'b0, head_window} - {2'b00, single[0]};
-  assign head_bit = !head_trial[WIDTH+1];
-  assign partial_out[0] = head_bit ? head_trial[WIDTH-1:0] : head_window[WIDTH-1:0];
-  assign bits_out[0] = {bits[0][QUOTIENT_WIDTH-2:0], head_bit};
-  assign triple_out[0] = {2'b00, single[0]} + {1'b0, single[0], 1'b0};
-  assign overflow_out[0] = {1'b0, partial[0]} >= {1'b0, single[0]};
+    assign head = radix2(partial[0], bits[0][QUOTIENT_WIDTH-1], single[0]);
+    assign partial_out[0] = head[WIDTH:1];
+    assign bits_out[0] = {bits[0][QUOTIENT_WIDTH-2:0], head[0]};
+  end else begin : gen_head_pair
+    logic [WIDTH+1:0] head;
+
+    assign head = radix2_pair(partial[0], bits[0][QUOTIENT_WIDTH-1 -: 2], single[0]);
+    assign partial_out[0] = head[WIDTH+1:2];
+    assign bits_out[0] = {bits[0][QUOTIENT_WIDTH-3:0], head[1:0]};
+  end
+
+  assign overflow_out[0] = partial[0] >= single[0];
 
   for (genvar s = 1; s <= STAGES; s++) begin : gen_stage
     logic [WIDTH+1:0] step;
 
     // Step the operand in this register
-    assign step = radix4(partial[s], bits[s][QUOTIENT_WIDTH-1 -: 2], single[s], triple[s]);
+    assign step = radix2_pair(partial[s], bits[s][QUOTIENT_WIDTH-1 -: 2], single[s]);
     assign partial_out[s] = step[WIDTH+1:2];
     assign bits_out[s] = {bits[s][QUOTIENT_WIDTH-3:0], step[1:0]};
-    assign triple_out[s] = triple[s];
     assign overflow_out[s] = overflow[s];
 
     // Copy the second-cycle flag for each field
     // The flag selects every bit of the register, so it is kept in separate
     // registers to bound each fanout. The keep attribute stops their merge.
-    logic [5:0] own;
+    logic [3:0] own;
 
-    for (genvar g = 0; g < 6; g++) begin : own_copy
+    for (genvar g = 0; g < 4; g++) begin : own_copy
       (* keep *) always_ff @(posedge clk) begin
         own[g] <= stage_arrival[s];
       end
@@ -119,8 +123,6 @@ module shared_divider #(
       end
       overflow[s] <= own[2] ? overflow_out[s] : overflow_out[s-1];
       single[s] <= own[3] ? single[s] : single[s-1];
-      triple[s][WIDTH+1:WIDTH/2] <= own[4] ? triple_out[s][WIDTH+1:WIDTH/2] : triple_out[s-1][WIDTH+1:WIDTH/2];
-      triple[s][WIDTH/2-1:0] <= own[5] ? triple_out[s][WIDTH/2-1:0] : triple_out[s-1][WIDTH/2-1:0];
     end
   end
 

@@ -4,6 +4,7 @@ module scatter_inverter (
   input  logic clk,
   input  logic [37:28] stage_clock,
   input  logic divider_clock,
+  input  logic [3:1] stage_arrival,
   input  logic [2:0] frame_start,
   input  logic [9:0] airlight,
   input  logic [9:0] cfg_t0,
@@ -91,12 +92,13 @@ module scatter_inverter (
   // Divide with a 12-bit quotient
   logic [11:0] quotient;
 
-  pipeline_divider #(
+  shared_divider #(
     .DIVIDEND_WIDTH(20),
     .DIVISOR_WIDTH(11),
     .QUOTIENT_WIDTH(12)
   ) u_divider (
     .clk(divider_clock),
+    .stage_arrival(stage_arrival),
     .dividend({magnitude_late, 10'd0}),
     .divisor(floored),
     .quotient(quotient)

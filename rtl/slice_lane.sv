@@ -329,6 +329,7 @@ module slice_lane
     .clk(clk),
     .stage_clock(stage_clock[37:28]),
     .divider_clock(recovery_clock),
+    .stage_arrival({stage_active[35], stage_active[33], stage_active[31]}),
     .frame_start({first_pipe[36], first_pipe[29], first_pipe[27]}),
     .airlight(airlight),
     .cfg_t0(cfg_t0),

@@ -6,7 +6,6 @@
     "rtl/reset_synchronizer.sv",
     "rtl/clock_gate.sv",
     "rtl/line_memory.sv",
-    "rtl/pipeline_divider.sv",
     "rtl/shared_divider.sv",
     "rtl/dark_channel.sv",
     "rtl/airlight_estimator.sv",

@@ -40,10 +40,6 @@ module fusion_normalizer
 
   logic [25:0] product0;
   logic [25:0] product1;
-  logic [25:0] product2;
-  logic [13:0] term0;
-  logic [13:0] term1;
-  logic [13:0] term2;
   logic [27:0] numerator;
   logic [15:0] denominator;
   logic [QUOTIENT_BITS-1:0] quotient;
@@ -71,29 +67,48 @@ module fusion_normalizer
     end
   end
 
-  // Weigh the enabled lanes
+  // Mask the weights of disabled lanes
+  logic [13:0] term0;
+  logic [13:0] term1;
+  logic [13:0] term2;
+
+  assign term0 = enable[0] ? weight0 : '0;
+  assign term1 = enable[1] ? weight1 : '0;
+  assign term2 = enable[2] ? weight2 : '0;
+
+  // Weigh lanes 0 and 1 as the beat arrives
+  // The second multiplier takes lane 2 in the cycle after, while the lane
+  // outputs still hold the beat, because the next beat reaches them two
+  // cycles later at the earliest.
+  logic second_cycle;
+  logic [13:0] shared_weight;
+  logic [11:0] shared_recovered;
+  logic [25:0] shared_product;
+
+  assign second_cycle = valid_delay[ARRIVAL+1];
+  assign shared_weight = second_cycle ? term2 : term1;
+  assign shared_recovered = second_cycle ? recovered2 : recovered1;
+  assign shared_product = shared_weight * shared_recovered;
+
   always_ff @(posedge clk) begin
-    product0 <= enable[0] ? weight0 * recovered0 : '0;
-    product1 <= enable[1] ? weight1 * recovered1 : '0;
-    product2 <= enable[2] ? weight2 * recovered2 : '0;
-    term0 <= enable[0] ? weight0 : '0;
-    term1 <= enable[1] ? weight1 : '0;
-    term2 <= enable[2] ? weight2 : '0;
+    product0 <= term0 * recovered0;
+    product1 <= shared_product;
   end
 
-  // Sum numerator and denominator
+  // Sum numerator and denominator with lane 2
   always_ff @(posedge clk) begin
-    numerator <= 28'(product0) + 28'(product1) + 28'(product2);
+    numerator <= 28'(product0) + 28'(product1) + 28'(shared_product);
     denominator <= 16'(term0) + 16'(term1) + 16'(term2);
   end
 
-  // Divide at full rate
-  pipeline_divider #(
+  // Divide over two cycles a stage
+  shared_divider #(
     .DIVIDEND_WIDTH(28),
     .DIVISOR_WIDTH(16),
     .QUOTIENT_WIDTH(QUOTIENT_BITS)
   ) u_divider (
     .clk(clk),
+    .stage_arrival({valid_delay[ARRIVAL+7], valid_delay[ARRIVAL+5], valid_delay[ARRIVAL+3]}),
     .dividend(numerator),
     .divisor(denominator),
     .quotient(quotient)

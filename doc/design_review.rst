@@ -164,3 +164,109 @@ Second review
        the shortest interval of the line, and the next line must leave 7 of
        those intervals.
      - Bench ``test=uneven``: gaps alternating between 2 and 3 cycles.
+
+Release 1.1 review
+------------------
+
+The plan of release 1.1 (the shared arithmetic and the latency of every unit
+in the specification) was reviewed before the RTL changed, by one reviewer
+with only the requirements and that plan, who worked concrete cases. Rows 17
+to 20 restate the four cases found when the area plan itself was drawn up, and
+rows 21 to 27 are the reviewer's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - outcome
+     - covered by
+   * - 17
+     - Sharing the fusion's three weight products makes the third one cycle
+       late, so L becomes 51. Bit-exact pixels, 2 cycles a pixel and equal
+       smallest and largest latency would all still pass.
+     - serious
+     - L stays exactly 50. Every unit keeps the cycles of its inputs and
+       outputs, and the latency table lists every unit's cycles.
+     - The locked bench fails every pixel whose latency is not 50, on all
+       twelve runs. The latency table sums to 50.
+   * - 18
+     - A two-cycle divider gated by its stage's valid bit loses its second
+       cycle, since valid is high for one cycle a beat. Scan shift hides it.
+     - moderate
+     - A shared unit runs a fixed two-cycle sequence from its arrival bit, and
+       its gate is enabled by the arrival bit and that bit one cycle later.
+     - Bench ``test=cadence``, ``test=uneven`` (2-, 3- and 4-cycle and uneven
+       beats) and ``test=lanes``. Gate-level simulation of sign-off.
+   * - 19
+     - Removing the airlight register beside the recovery divider as a plain
+       delay lets the next frame's first beat switch A before the old frame's
+       last pixels use it.
+     - moderate
+     - Frame constants are taken where they are used, by the frame's first
+       beat at that cycle.
+     - Extra bench ``test=constants``: back-to-back frames at the 2-cycle
+       blanking, each under a new airlight, t0, w_min and lane enables. It
+       fails when A, t0, w_min or the fusion's lane enables are taken at an
+       earlier cycle. ``test=blanking`` catches the A case too.
+   * - 20
+     - The plan's flip-flop table summed to about 12,400 of 14,203, so the
+       ranking of measures could not be made from it.
+     - minor
+     - The table lists every group and sums to 14,203.
+     - ``runs/area_breakdown.rst``.
+   * - 21
+     - The estimates reach about 77,000 cells, not 74,000, and leave out the
+       half-product registers and multiplexers.
+     - serious
+     - Each measure is measured on the whole block with ``make synth``, and
+       further measures are chosen from the measured figures.
+     - ``runs/area_recovery.rst``.
+   * - 22
+     - The new frame's first beat can arrive 2 cycles after the old frame's
+       last flush beat, so a unit is never free of the old frame when a
+       constant changes.
+     - serious
+     - The plan no longer relies on a quiet unit. A constant read at a cycle is
+       taken by the frame's first beat at that cycle or later.
+     - As row 19.
+   * - 23
+     - With all lanes disabled no lane bit is set, so a fusion gated by lane
+       bits would send no beats.
+     - serious
+     - The fusion's marks come from its tag pipeline, which every issued beat
+       sets. Lane bits are set by flush beats too.
+     - Bench ``test=lanes``: all lanes disabled, W x H zero beats with their
+       flags.
+   * - 24
+     - A second cycle can read a register that the next beat overwrites at the
+       end of the first, such as the divider's last stage.
+     - serious
+     - An operand that can change before the second cycle is captured in the
+       first: the coefficient quotient, the intensity sum beside it, and R.
+     - Every bench run at 2-cycle beats for the quotient and the intensity
+       sum. The capture of R is not reached by the bench, because R changes
+       30 cycles after a frame's first beat, when only beats whose results
+       are never used are in stage A.
+   * - 25
+     - Flush lines are paced from the shortest line period. A last line at a
+       slower beat interval, or a line period above the 65,535-cycle
+       saturation, would let flush beats collide.
+     - serious (as reported)
+     - The input stage is unchanged from release 1.0.
+     - See ``runs/area_recovery.rst`` for the probe of both inputs.
+   * - 26
+     - Saturation and the odd quotient width were not stated for the radix-2
+       form.
+     - moderate
+     - Saturation is decided before the steps by comparing the dividend
+       shifted right by Q with the divisor, for every Q.
+     - Bench ``test=extremes`` and ``test=faults``.
+   * - 27
+     - The plan gave no cycle for the second half of a split product.
+     - minor
+     - A split product uses the two registers that release 1.0 had, first
+       half where both were, second half where they were summed.
+     - The shared arithmetic table and the latency table.

@@ -181,8 +181,10 @@ Dividers
 ~~~~~~~~
 
 Every divide in a lane and in the fusion uses ``shared_divider``, an unsigned
-restoring divider that holds each operand in a stage for two cycles and
-retires two quotient bits in each of them, by two radix-2 steps in series. It
+non-restoring divider that holds each operand in a stage for two cycles and
+retires two quotient bits in each of them, by two radix-2 steps in series.
+The second step waits only for the sign of the first, which keeps the stage
+within the cycle. It
 needs beats at least 2 cycles apart, which the input cadence guarantees. Each divider's result is ``min(2**Q - 1, floor(n / d))`` for a quotient of Q bits, and
 all ones for a zero divisor. No divisor above can be zero, except in the
 fusion, where the output is then forced to 0.
@@ -269,7 +271,8 @@ and the lane enables) is taken where it is used, in a register that the
 frame's first beat loads when it reaches that cycle, so a beat of the older
 frame has always passed it. The radix-2 steps of ``shared_divider`` give the
 same quotient as the radix-4 steps of release 1.0, because a radix-4 digit is
-two restoring radix-2 bits. Saturation is decided before the steps, by
+two radix-2 quotient bits, and non-restoring steps give the same bits as
+restoring ones. Saturation is decided before the steps, by
 comparing the dividend shifted right by Q with the divisor, for every Q.
 
 Every unit keeps the cycles at which it takes its inputs and delivers its

@@ -6,6 +6,7 @@
     "rtl/reset_synchronizer.sv",
     "rtl/clock_gate.sv",
     "rtl/line_memory.sv",
+    "rtl/radix4_divider.sv",
     "rtl/shared_divider.sv",
     "rtl/dark_channel.sv",
     "rtl/airlight_estimator.sv",

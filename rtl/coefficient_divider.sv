@@ -67,7 +67,7 @@ module coefficient_divider (
   // Divide with a 15-bit quotient
   logic [14:0] quotient;
 
-  shared_divider #(
+  radix4_divider #(
     .DIVIDEND_WIDTH(40),
     .DIVISOR_WIDTH(30),
     .QUOTIENT_WIDTH(15)

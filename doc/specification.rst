@@ -180,13 +180,18 @@ output pixel is 0, and the output beats and their flags are sent as usual.
 Dividers
 ~~~~~~~~
 
-Every divide in a lane and in the fusion uses ``shared_divider``, an unsigned
-non-restoring divider that holds each operand in a stage for two cycles and
-retires two quotient bits in each of them, by two radix-2 steps in series.
-The second step waits only for the sign of the first, which keeps the stage
-within the cycle. It
-needs beats at least 2 cycles apart, which the input cadence guarantees. Each divider's result is ``min(2**Q - 1, floor(n / d))`` for a quotient of Q bits, and
-all ones for a zero divisor. No divisor above can be zero, except in the
+Every divide in a lane and in the fusion holds each operand in a stage for
+two cycles and retires two quotient bits in each of them. It needs beats at
+least 2 cycles apart, which the input cadence guarantees. The coefficient
+divide, the widest, uses ``radix4_divider``, which takes a radix-4 step with
+parallel compares against d, 2d and 3d. The recovery and fusion divides use
+``shared_divider``, an unsigned non-restoring divider that takes two radix-2
+steps in series, the second waiting only for the sign of the first. Two
+series steps on the 30-bit divisor of the coefficient divide take about
+10 ns at the slow corner, so that divide keeps the parallel compares.
+
+Each divider's result is ``min(2**Q - 1, floor(n / d))`` for a quotient of Q
+bits, and all ones for a zero divisor. No divisor above can be zero, except in the
 fusion, where the output is then forced to 0.
 
 .. list-table::
@@ -248,7 +253,7 @@ run on the ungated clock, and the delayed bit is reset with the others.
      - 15 x 8 bit product of the intensity sum and the quotient
      - high seven quotient bits, with the mean term over 256, registered
      - low eight bits, added into the centred value
-   * - ``shared_divider``
+   * - ``shared_divider``, recovery and fusion divides
      - radix-2 step, two a cycle
      - two quotient bits of the stage
      - the next two bits of the stage
@@ -270,7 +275,7 @@ estimator can replace in any cycle. A frame constant (the airlight, t0, w_min
 and the lane enables) is taken where it is used, in a register that the
 frame's first beat loads when it reaches that cycle, so a beat of the older
 frame has always passed it. The radix-2 steps of ``shared_divider`` give the
-same quotient as the radix-4 steps of release 1.0, because a radix-4 digit is
+same quotient as the radix-4 steps that release 1.0 used, because a radix-4 digit is
 two radix-2 quotient bits, and non-restoring steps give the same bits as
 restoring ones. Saturation is decided before the steps, by
 comparing the dividend shifted right by Q with the divisor, for every Q.
@@ -296,7 +301,7 @@ where the halves were summed.
    * - ``box_moments``
      - 6 to 10
      - 5
-   * - ``coefficient_divider``, ``shared_divider``
+   * - ``coefficient_divider``, ``radix4_divider``
      - 11 to 23
      - 13
    * - ``coefficient_filter``

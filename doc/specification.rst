@@ -350,11 +350,13 @@ never sends. The input stage makes them itself:
 * After the beat at column W-1 of every line, it issues six flush beats for
   columns W to W+5. Flush beat k follows the last beat by k times Tb, where Tb
   is the shortest interval between two beats of that line.
-* After line H-1, it issues six flush lines for rows H to H+5. Flush line i
-  starts (i+1) times Tl after the first beat of line H-1, where Tl is the
-  shortest line period of the frame (the interval between the first beats of
-  two consecutive lines). Each flush line has W + 6 beats, Tf apart, where Tf
-  is the shortest beat interval of the whole frame.
+* After line H-1, it issues six flush lines for rows H to H+5. Each flush
+  line starts at the later of the previous line's start plus Tl and the
+  previous line's last issued beat, flush beats included, plus Tf, so it never
+  overlaps the line before. Tl is the shortest line period of the frame (the
+  interval between the first beats of two consecutive lines).
+  Each flush line has W + 6 beats, Tf apart, where Tf is the shortest beat
+  interval of the whole frame.
 
 Interval and period measurements saturate at 255 and 65535 cycles. Flush beats
 carry no intensity: the lanes replicate the edge column or row for them, and

@@ -374,9 +374,10 @@ class Frame:
     def flush_frame(self):
         period = self.shortest_line()
         interval = self.shortest_beat()
-        start = self.slots[self.height - 1, 0]
+        line_start = self.slots[self.height - 1, 0]
         for i in range(FLUSH):
-            line_start = start + (i + 1) * period
+            last_issued = self.slots[self.height - 1 + i, self.width + FLUSH - 1]
+            line_start = max(line_start + period, last_issued + interval)
             for column in range(self.width + FLUSH):
                 self.slots[self.height + i, column] = line_start + column * interval
         self.busy_until = int(self.slots[self.height + FLUSH - 1, self.width + FLUSH - 1])

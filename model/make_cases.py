@@ -859,6 +859,36 @@ def constants():
     return run
 
 
+def probe_lastline():
+    run = Builder('probe_lastline', 14)
+    run.both_resets()
+    config = small(8, 8)
+    run.configure(config)
+
+    # Slow last line
+    images = scene(run.rng, 8, 8, 210)
+    beats = run.frame_beats(images, run.now)
+    start = beats[7 * 8]['cycle']
+    for x in range(8):
+        beats[7 * 8 + x]['cycle'] = start + 4 * x
+    run.faulted_frame(beats)
+    run.scene_frame(haze=170)
+    run.configure(config)
+    return run
+
+
+def probe_longline():
+    run = Builder('probe_longline', 15)
+    run.both_resets()
+    config = small(1024, 8)
+    run.configure(config)
+
+    # Line period above 65535
+    run.scene_frame(haze=190, intervals=(64,))
+    run.configure(config)
+    return run
+
+
 LIMIT_BANDS = [(32600, 32766), (32767, 32950), (65300, 65533), (65534, 65800), (100000, 1 << 60)]
 
 
@@ -963,7 +993,7 @@ def b_limit_frame(base, width=12, height=8):
 
 
 RUNS = [workload, cadence, uneven, ring, resets, sweep_both, sweep_alone, blanking,
-        faults, lanes, fullwidth, extremes, constants]
+        faults, lanes, fullwidth, extremes, constants, probe_lastline, probe_longline]
 
 
 def box_image(bright=908, background=907, dark=11):

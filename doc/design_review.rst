@@ -254,9 +254,14 @@ rows 21 to 27 are the reviewer's.
      - Flush lines are paced from the shortest line period. A last line at a
        slower beat interval, or a line period above the 65,535-cycle
        saturation, would let flush beats collide.
-     - serious (as reported)
-     - The input stage is unchanged from release 1.0.
-     - See ``runs/area_recovery.rst`` for the probe of both inputs.
+     - serious in the specification and the model, not in the RTL
+     - The input stage already starts each flush line at the later of the
+       previous line's start plus Tl and the last issued beat plus Tf, so
+       it never collides. The specification and the model now state that
+       rule. The model had refused the first input as ambiguous.
+     - Extra bench ``test=probe_lastline`` (8 x 8, last line at 4-cycle
+       beats) and ``test=probe_longline`` (1024 x 8 at 64-cycle beats),
+       both at latency 50.
    * - 26
      - Saturation and the odd quotient width were not stated for the radix-2
        form.

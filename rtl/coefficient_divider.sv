@@ -2,10 +2,9 @@
 
 module coefficient_divider (
   input  logic clk,
-  input  logic scan_en,
   input  logic [23:10] stage_clock,
   input  logic divider_clock,
-  input  logic [22:10] stage_active,
+  input  logic [19:10] stage_active,
   input  logic frame_start,
   input  logic [15:0] cfg_epsilon,
   input  logic [14:0] sum_intensity,
@@ -82,7 +81,7 @@ module coefficient_divider (
   // Carry the sums and the sign past the divider
   // Every register holds its beat for two cycles, because beats are at
   // least two cycles apart, so one register every other cycle is enough.
-  for (genvar k = 0; k < 5; k++) begin : delay
+  for (genvar k = 0; k < 6; k++) begin : delay
     logic [14:0] transmission;
     logic [14:0] intensity;
     logic negative;
@@ -99,79 +98,47 @@ module coefficient_divider (
     end else begin : gen_shift
       always_ff @(posedge stage_clock[11 + 2 * k]) begin
         transmission <= delay[k-1].transmission;
-        intensity <= delay[k-1].intensity;
       end
 
-      always_ff @(posedge stage_clock[12 + 2 * k]) begin
-        negative <= delay[k-1].negative;
+      if (k < 5) begin : gen_early
+        always_ff @(posedge stage_clock[11 + 2 * k]) begin
+          intensity <= delay[k-1].intensity;
+        end
+
+        always_ff @(posedge stage_clock[12 + 2 * k]) begin
+          negative <= delay[k-1].negative;
+        end
       end
     end
   end
 
-  // Hold the intensity sum and the quotient for the product
-  // The quotient is valid in cycle 21 only, so it is captured there for the
-  // low half in cycle 22.
-  logic [14:0] multiplicand;
-  logic [14:0] quotient_held;
-
-  always_ff @(posedge stage_clock[20]) begin
-    multiplicand <= delay[4].intensity;
-  end
+  // Sign a and multiply it by the intensity sum
+  logic signed [15:0] coefficient_next;
+  logic signed [15:0] coefficient_late;
+  logic [22:0] offset_low;
+  logic [21:0] offset_high;
 
   always_ff @(posedge stage_clock[21]) begin
-    quotient_held <= quotient;
+    coefficient_next <= delay[4].negative ? -$signed({1'b0, quotient}) : $signed({1'b0, quotient});
+    offset_low <= delay[4].intensity * quotient[7:0];
+    offset_high <= delay[4].intensity * quotient[14:8];
   end
 
-  // Sign a
-  logic signed [15:0] coefficient_late;
+  // Subtract a times the intensity sum
+  logic [29:0] offset;
+  logic signed [31:0] centred;
+  logic signed [31:0] mean_term;
+
+  assign offset = {7'd0, offset_low} + {offset_high, 8'd0};
+  assign mean_term = $signed({7'd0, delay[5].transmission, 10'd0});
 
   always_ff @(posedge stage_clock[22]) begin
-    coefficient_late <= delay[4].negative ? -$signed({1'b0, quotient_held}) : $signed({1'b0, quotient_held});
-  end
-
-  // Copy the first-cycle flag for each operand
-  // The flag selects wide operands, so it is kept in separate registers to
-  // bound each fanout. The keep attribute stops their merge.
-  logic [2:0] first_half;
-
-  for (genvar g = 0; g < 3; g++) begin : first_copy
-    (* keep *) always_ff @(posedge clk) begin
-      first_half[g] <= stage_active[20];
+    if (delay[4].negative) begin
+      centred <= mean_term + $signed({2'd0, offset});
+    end else begin
+      centred <= mean_term - $signed({2'd0, offset});
     end
-  end
-
-  // Subtract a times the intensity sum, high quotient bits first
-  // The first cycle works on the mean term over 256, which is exact because
-  // its low ten bits are zero. The second cycle shifts that back, so the
-  // product is never shifted and no select sits behind the multiplier.
-  logic [7:0] multiplier_bits;
-  logic [22:0] partial_product;
-  logic [31:0] base;
-  logic subtract;
-  logic [32:0] total;
-  logic offset_clock;
-  logic signed [31:0] centred;
-
-  assign multiplier_bits = first_half[0] ? {1'b0, quotient[14:8]} : quotient_held[7:0];
-  assign partial_product = multiplicand * multiplier_bits;
-  assign base[31:17] = first_half[1] ? 15'd0 : centred[23:9];
-  assign base[16:0] = first_half[2] ? {delay[4].transmission, 2'd0} : {centred[8:0], 8'd0};
-
-  // Add or subtract with one adder
-  // The low bit of the wider sum carries in the 1 of the two's complement.
-  assign subtract = !delay[4].negative;
-  assign total = {base, 1'b1} + {{9'd0, partial_product} ^ {32{subtract}}, subtract};
-
-  // Load the centred value in both cycles
-  clock_gate u_gate_offset (
-    .clk(clk),
-    .enable(stage_active[21] || stage_active[22]),
-    .test_enable(scan_en),
-    .gated_clk(offset_clock)
-  );
-
-  always_ff @(posedge offset_clock) begin
-    centred <= $signed(total[32:1]);
+    coefficient_late <= coefficient_next;
   end
 
   // Divide by 25600 and clamp b

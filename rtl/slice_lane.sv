@@ -258,10 +258,9 @@ module slice_lane
 
   coefficient_divider u_coefficient_divider (
     .clk(clk),
-    .scan_en(scan_en),
     .stage_clock(stage_clock[23:10]),
     .divider_clock(coefficient_clock),
-    .stage_active(stage_active[22:10]),
+    .stage_active(stage_active[19:10]),
     .frame_start(first_pipe[10]),
     .cfg_epsilon(cfg_epsilon),
     .sum_intensity(sum_intensity),

@@ -362,13 +362,28 @@ eco-faults: check-clock-wires-fault check-eco-pins-fault eco-disturbance-fault
 # "signoff run ... --release" on each configuration after it.
 SIGNOFF_FLAGS ?=
 SIGNOFF_CORES ?= 7
+# Extra DRC rules on both final layouts
+# The rules run on one core for hours at this size, so they run once a
+# release, each revision alone, from a copy of its configuration without
+# extra_rules = false.
+EXTRA_DRC := $(BUILD)/extra_drc
+extra-drc: $(BUILD)/13_final.gds $(BUILD)/16_eco_final.gds
+	mkdir -p $(EXTRA_DRC)
+	for config in $(SIGNOFF_CONFIG) $(ECO_CONFIG); do \
+	  name=$$(basename $$config .toml)_extra_drc; \
+	  sed '/^extra_rules = false$$/d' $$config > $(EXTRA_DRC)/$$name.toml; \
+	  start=$$(date +%s); \
+	  signoff run $(EXTRA_DRC)/$$name.toml --only drc -j $(SIGNOFF_CORES) --out $(EXTRA_DRC)/$$name > $(EXTRA_DRC)/$$name.log 2>&1; \
+	  echo "extra-drc: $$name exit $$? after $$(( $$(date +%s) - start )) s" | tee -a $(EXTRA_DRC)/summary.txt; \
+	done
+
 signoff: $(BUILD)/13_final.gds $(BUILD)/16_eco_final.gds
 	mkdir -p $(BUILD)/logs
 	status=0; \
 	( signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS); echo "signoff: base exit $$?"; \
 	  signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS); echo "signoff: eco exit $$?" ) \
 	  > $(BUILD)/logs/signoff.log 2>&1 & runs=$$!; \
-	$(MAKE) -k views check-views clock-report check-final fourstate-final scan-shift check-eco || status=1; \
+	$(MAKE) -k views check-views clock-report check-final fourstate-final scan-shift check-eco check-spares || status=1; \
 	wait $$runs; \
 	cat $(BUILD)/logs/signoff.log; \
 	grep -qx "signoff: base exit 0" $(BUILD)/logs/signoff.log || status=1; \

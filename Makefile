@@ -362,6 +362,24 @@ eco-faults: check-clock-wires-fault check-eco-pins-fault eco-disturbance-fault
 # "signoff run ... --release" on each configuration after it.
 SIGNOFF_FLAGS ?=
 SIGNOFF_CORES ?= 7
+# Pins and outline against release 1.0
+# Release 1.0 is rebuilt up to its pins from its own commit.
+REFERENCE_COMMIT := 6a23929
+REFERENCE := $(abspath $(BUILD))/reference
+$(REFERENCE)/flow/3_pins.odb:
+	rm -rf $(REFERENCE)/source && mkdir -p $(REFERENCE)/source
+	git archive $(REFERENCE_COMMIT) | tar -x -C $(REFERENCE)/source
+	$(MAKE) -C $(REFERENCE)/source pins BUILD=$(REFERENCE)/flow FLOW_THREADS=$(FLOW_THREADS)
+
+compare-pins: $(REFERENCE)/flow/3_pins.odb $(BUILD)/13_final.odb $(BUILD)/16_eco_final.odb
+	REFERENCE_DB=$(REFERENCE)/flow/3_pins.odb CHECK_DB=$(BUILD)/13_final.odb $(OPENROAD) scripts/compare_pins.tcl
+
+# Show that the comparison fails on the ECO's moved fused pins
+compare-pins-fault: $(REFERENCE)/flow/3_pins.odb $(BUILD)/16_eco_final.odb
+	! REFERENCE_DB=$(REFERENCE)/flow/3_pins.odb CHECK_DB=$(BUILD)/16_eco_final.odb $(OPENROAD) scripts/compare_pins.tcl > $(BUILD)/logs/compare_pins_fault.log
+	grep -q "compare: FAIL fused_valid differs" $(BUILD)/logs/compare_pins_fault.log
+	@echo "compare-pins-fault: the comparison failed on the moved fused pins"
+
 # Extra DRC rules on both final layouts
 # The rules run on one core for hours at this size, so they run once a
 # release, each revision alone, from a copy of its configuration without
@@ -383,7 +401,7 @@ signoff: $(BUILD)/13_final.gds $(BUILD)/16_eco_final.gds
 	( signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS); echo "signoff: base exit $$?"; \
 	  signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS); echo "signoff: eco exit $$?" ) \
 	  > $(BUILD)/logs/signoff.log 2>&1 & runs=$$!; \
-	$(MAKE) -k views check-views clock-report check-final fourstate-final scan-shift check-eco check-spares || status=1; \
+	$(MAKE) -k views check-views clock-report check-final fourstate-final scan-shift check-eco check-spares compare-pins compare-pins-fault || status=1; \
 	wait $$runs; \
 	cat $(BUILD)/logs/signoff.log; \
 	grep -qx "signoff: base exit 0" $(BUILD)/logs/signoff.log || status=1; \

@@ -711,7 +711,7 @@ A group is named ``spare_<row>_<column>_<cell>``, with row 0 at the south of
 the band and column 0 at the west. To use a spare in a metal-only change, cut
 its input from the tie net in the wiring, connect the inputs and the output to
 the nets of the change, and leave the base layers as they are. The spares of
-one group lie within 40 um of each other, so one group can replace a small
+one group lie within 60 um of each other, so one group can replace a small
 cone of logic. Pick the group nearest the nets that you change.
 
 Each input port's net has an ``sg13g2_antennanp`` diode named

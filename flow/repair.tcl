@@ -73,6 +73,17 @@ proc buffer_logic_ports {} {
     set name [$bterm getName]
     insert_buffer -buffer_cell $::port_buffer -net [get_nets $name] -location [list [microns $x] [microns $y]] \
       -buffer_name port_buffer_$count -net_name port_net_$count
+
+    # Keep the input diode on the port net
+    # The buffer takes every load, the diode included, which would leave the
+    # wire to the pin unprotected.
+    set diode [$block findInst input_diode_[string map {[ _ ] {}} $name]]
+    if {$direction eq "INPUT" && $diode ne "NULL"} {
+      $diode setDoNotTouch 0
+      [$diode findITerm A] disconnect
+      [$diode findITerm A] connect [$bterm getNet]
+      $diode setDoNotTouch 1
+    }
     puts "flow: buffered port $name ($direction)"
     incr count
   }

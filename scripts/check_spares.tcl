@@ -10,7 +10,7 @@ set group_roles {
   nor2 sg13g2_nor2_2 a21oi sg13g2_a21oi_2 mux2 sg13g2_mux2_2 tie_a sg13g2_tielo tie_b sg13g2_tielo
 }
 set grid_pitch 200.0
-set max_group_spread 40.0
+set max_group_spread 60.0
 set min_share 0.8
 set max_share 1.5
 set max_diode_distance 40.0

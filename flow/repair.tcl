@@ -263,6 +263,28 @@ proc inst_masters {} {
   return $masters
 }
 
+# Tie the supplies of the dont_touch cells
+# The spares and input diodes are marked dont_touch when they are placed, and
+# global_connect skips marked cells, so their supply pins are tied here.
+set marked {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![$inst isDoNotTouch]} continue
+  $inst setDoNotTouch 0
+  lappend marked $inst
+}
+global_connect
+foreach inst $marked { $inst setDoNotTouch 1 }
+set untied 0
+foreach inst $marked {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} { incr untied }
+  }
+}
+if {$untied} {
+  error "$untied supply pins of dont_touch cells are still on no net"
+}
+puts "flow: tied the supplies of [llength $marked] dont_touch cells"
+
 # Make the edits
 remove_fillers
 set masters_before [inst_masters]

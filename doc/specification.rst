@@ -720,7 +720,10 @@ the gates inside from the charge that the top level's wire to the pin collects
 during its own etch. The pins at the south edge lie between macro columns,
 where the channels have no rows, so the row at the core's south edge is kept
 in each channel for their diodes. A blockage keeps global placement out of
-those rows and is removed once the diodes are fixed.
+those rows and is removed once the diodes are fixed. The clock tree builder
+and the repair stage's port buffers would move a diode to their outputs, so
+both put it back on the port net. The repair stage also ties the supplies of
+the spares and diodes, which ``global_connect`` skips while they are marked.
 
 ``scripts/check_spares.tcl`` checks both on a database: the mix and the ties
 of every group, dont_touch, a full grid, a share of 0.8% to 1.5% of the cells,

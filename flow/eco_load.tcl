@@ -12,6 +12,18 @@ puts "flow: read $build/15_eco_route.def"
 # Restore the routing layers, which the DEF does not carry
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Mark the spares and input diodes again, which the DEF does not carry
+set marked 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![regexp {^(spare_|input_diode_)} [$inst getName]]} continue
+  $inst setDoNotTouch 1
+  incr marked
+}
+foreach net [[ord::get_db_block] getNets] {
+  if {[regexp {^spare_.*_low$} [$net getName]]} { $net setDoNotTouch 1 }
+}
+puts "flow: marked $marked spare cells and diodes dont_touch"
+
 # Check placement, wiring and antennas
 check_placement
 set unrouted [llength [lmap net [[ord::get_db_block] getNets] {

@@ -1,13 +1,15 @@
 Area recovery of release 1.1
 ============================
 
-Release 1.1 cuts the synthesized logic from 92,577 to 81,887 cells (-11.6%)
-and the synthesized standard-cell area from 1.531 to 1.398 mm2 (-8.7%). It
+Release 1.1 cuts the synthesized logic from 92,577 to 83,939 cells (-9.3%)
+in the build of ``runs/build_11.rst``. It
 keeps the function bit for bit, L = 50 cycles and one pixel every two cycles.
-The 74,000-cell target is missed by 7,887 cells. The measures that reached
+The 74,000-cell target is missed by 9,939 cells. The measures that reached
 76,530 cells put two radix-2 steps in series into every divider stage, and on
 the 30-bit divisor of the coefficient divide that path was 1.7 ns too long
-after global placement.
+after global placement. Splitting the coefficient divider's offset product over
+two cycles then left it 0.86 ns short after global route, so that product is
+built as in 1.0.
 
 Every count below comes from ``make synth`` with the synthesis script and
 settings of release 1.0. Slack is at the slow corner after global placement
@@ -39,10 +41,20 @@ settings of release 1.0. Slack is at the slow corner after global placement
      - 76,530
      - 13,232
      - -1.698 ns, coefficient divider stages
-   * - release 1.1: the coefficient divide keeps its radix-4 stages
+   * - the coefficient divide keeps its radix-4 stages
      - 81,887
      - 13,628
-     - -0.138 ns, a ``box_moments`` position flag
+     - -0.138 ns, a ``box_moments`` position flag; -0.855 ns after global
+       route, on the coefficient divider's split offset product
+   * - release 1.1 build: the offset product as in 1.0
+     - 83,939
+     - 13,757
+     - +0.111 ns; -0.355 ns after global route, +0.429 ns final
+   * - ``box_moments`` products as one radix-4 carry-save tree, windows
+       shifted on gated clocks (not in the build)
+     - 79,798
+     - 13,466
+     - -0.085 ns
 
 .. list-table::
    :header-rows: 1
@@ -52,19 +64,19 @@ settings of release 1.0. Slack is at the slow corner after global placement
      - release 1.1
    * - logic cells (buffers and ties aside)
      - 92,577
-     - 81,887
+     - 83,939
    * - flip-flops
      - 14,203
-     - 13,628
+     - 13,757
    * - clock gates
      - 117
-     - 120
+     - 117
    * - standard-cell area
      - 1.531 mm2
-     - 1.398 mm2
+     - 1.424 mm2
    * - of which flip-flops
      - 0.696 mm2
-     - 0.668 mm2
+     - 0.674 mm2
 
 Split products
 --------------
@@ -98,10 +110,10 @@ gives back 5,357 of the 16,047 cells saved.
 Open
 ----
 
-* The 74,000-cell target is missed. The best figure that met timing at global
-  placement is 81,887 cells. The remaining room is in the coefficient divide
-  (a stage form that keeps one borrow chain a cycle without the 3d multiple)
-  and in ``box_moments``, whose five 10 x 10 products are 2,700 cells a lane.
+* The 74,000-cell target is missed. The best figure built through layout is
+  83,939 cells. The remaining room is in the coefficient divide (a stage form
+  that keeps one borrow chain a cycle without the 3d multiple) and in
+  ``box_moments``, whose rewrite reaches 79,798 cells at synthesis.
 * The capture of R in ``dark_channel`` is not reached by the bench. R changes
   30 cycles after a frame's first beat, when stage A holds only beats whose
   transmission no output uses.

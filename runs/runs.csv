@@ -35,3 +35,11 @@ eco,Yosys default,ECO final (extracted),92577,0.351,0.0,0.042,,0,,interface_eco.
 eco,Yosys default,ECO sign-off (grid failed),92577,0.351,0.0,0.042,,0,2113600,interface_eco.rst
 release,Yosys default,ECO sign-off --release,92577,0.351,0.0,0.042,,0,2113600,release.rst
 release,Yosys default,base sign-off --release,92577,0.353,0.0,0.040,0,0,2110902,release.rst
+area_trial,Yosys default,global placement,76530,-1.698,-91.0,-0.609,,,,area_recovery.rst
+area_offset,Yosys default,global route,81887,-0.855,-11.8,-0.035,,,,area_recovery.rst
+build_11,Yosys default,global placement,83939,0.111,0.0,-0.611,,,,build_11.rst
+build_11,Yosys default,detailed placement,83939,0.056,0.0,-0.633,,,,build_11.rst
+build_11,Yosys default,clock tree,83939,-0.005,-0.0,0.082,,,,build_11.rst
+build_11,Yosys default,global route,83939,-0.355,-6.1,-0.083,,,,build_11.rst
+build_11,Yosys default,detailed route (extracted),83939,0.326,0.0,-0.228,,,,build_11.rst
+build_11,Yosys default,routed repair,83939,0.429,0.0,0.001,,,,build_11.rst

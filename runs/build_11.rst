@@ -1,0 +1,98 @@
+Release 1.1 development build
+=============================
+
+This run built both revisions from the release 1.1 RTL (commit 1fbc5bc, whose
+stage inputs equal those of the build) with the spare cells and input diodes,
+into an empty build folder on 8 threads, and ran ``signoff`` on each. It is a
+development build, not the release: the base misses two sign-off checks, and
+release 1.0 (``runs/release.rst``) stays the signed-off release.
+
+Steps and times
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - wall time
+   * - base, synthesis to GDS (``make gds``), global placement taken from an
+       earlier run of the same inputs on 4 threads
+     - 97 minutes, of which the repair stage about 45
+   * - interface ECO, four stages (``make eco``)
+     - 11 minutes
+   * - ``signoff run signoff/slice_compositor.toml -j 7 --record``
+     - see the verdicts below
+   * - ``signoff run signoff/slice_compositor_eco.toml -j 7 --record``
+     - see the verdicts below
+
+Stage slack
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS, slow
+     - hold WNS
+   * - global placement
+     - +0.111 ns
+     - -0.611 ns
+   * - detailed placement
+     - +0.056 ns
+     - -0.633 ns
+   * - clock trees
+     - -0.005 ns
+     - +0.082 ns
+   * - global route, after repair
+     - -0.355 ns
+     - -0.083 ns
+   * - routed and extracted, before the repair stage
+     - +0.326 ns
+     - -0.228 ns
+   * - final
+     - +0.429 ns
+     - +0.001 ns
+
+The interface ECO planned 126 repeaters from the new places of the output
+drivers (114 in release 1.0), and removed 316 fill cells and placed 239.
+
+.. code-block:: text
+
+   eco: fused_valid      4706 um from wire33184, 8 repeaters
+   eco: fused_frame      5689 um from port_buffer_044691, 11 repeaters
+   eco: 126 repeaters added, 316 filler cells removed, 239 added
+
+Misses of the base
+------------------
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 19 items passed
+         fail capacitance/func/slow_1p08V_125C: 1 pins over; worst
+         u_lane1.u_mem_coef0.u_macro/A_DOUT[7] 66.06 fF (at most 64)
+   FAIL  slack        37 of 39 items passed
+         fail hold/func/fast_1p32V_m40C: -0.016387 ns (at least 0), scan_in[4]
+         to u_lane0.gen_gate[11].u_gate.enable$_DFF_PN0_/SCD; 2 of 28493
+         endpoints miss, by 0.02805 ns in all
+
+The hold miss is an input path: ``scan_in[4]`` reaches the scan input of the
+first flip-flop of its chain through a port buffer that the repair stage added,
+with 1.44 ns of clock insertion at the capture end. The repair stage repaired
+hold with a 0.05 ns margin on its own parasitics, and the extracted wire after
+the full reroute gave less. The macro output is a coefficient memory's read
+bit whose wire to the read flip-flop, with the diodes from antenna repair,
+came out 2 fF over the macro's limit. Release 1.0 had 61.75 fF at most there.
+Both need a scripted ECO on the routed database, a hold buffer at the scan
+input and a buffer beside the macro pin, and a new sign-off of both
+revisions.
+
+Spare cells and diodes
+----------------------
+
+The stitch stage placed 1,116 spare cells in 124 groups and 51 input diodes.
+An earlier trial of the same scripts on the 1.0 netlist showed two faults
+that are fixed in this build: the repair stage's port buffers took three
+diodes off their port nets, and the dont_touch mark kept ``global_connect``
+from tying the supplies of all 1,167 cells (the sign-off grid and IR checks
+failed on it). On that trial the sign-off passed DRC, LVS, equivalence,
+antennas and gate-level simulation with the spares and diodes in place.

@@ -62,6 +62,23 @@ drivers (114 in release 1.0), and removed 316 fill cells and placed 239.
    eco: fused_frame      5689 um from port_buffer_044691, 11 repeaters
    eco: 126 repeaters added, 316 filler cells removed, 239 added
 
+Verdicts
+--------
+
+.. code-block:: text
+
+   SIGNOFF FAIL slice_compositor (not signed off): 26 passed; failed: rtl, slack, electrical;
+     not applicable: frozen, rebuilt, levels, faults, record
+   figures: synth_cells=86781 cell_area_um2=2.0263e+06 power_mw=131.23 setup_slack_ns=0.429
+     hold_slack_ns=-0.016387 timed_endpoints=59510
+
+The ``--record`` runs wrote this build's figures into ``runs/signoff.csv``.
+They were not kept, because the build is not signed off, and the file still
+holds the figures of release 1.0. The base passed DRC (main rules), LVS, equivalence, antennas, the grid and IR
+checks, gate-level simulation, coverage and mutants. The interface ECO's
+sign-off showed the same electrical and hold misses (hold -0.017 ns on the
+same path).
+
 Misses of the base
 ------------------
 
@@ -85,6 +102,25 @@ came out 2 fF over the macro's limit. Release 1.0 had 61.75 fF at most there.
 Both need a scripted ECO on the routed database, a hold buffer at the scan
 input and a buffer beside the macro pin, and a new sign-off of both
 revisions.
+
+.. code-block:: text
+
+   FAIL  rtl          5 of 6 items passed
+         fail registers: 18 of 14154 registers' next states differ from the RTL:
+         u_lane2.u_scatter_inverter.u_divider.partial[1][0], ... and 13 more
+         note: 22 registers of the RTL have no partner: u_lane2.u_scatter_inverter.u_divider.partial[3][10], ...
+         note: 23 registers of the final netlist have no partner: u_lane2.u_scatter_inverter.u_divider.partial[0][12], ...
+
+The RTL check fails on lane 2's recovery divider only, whose registers it
+cannot pair by name. The netlist's equivalence with synthesis, the bench and
+gate-level simulation pass, and lanes 0 and 1 pair cleanly. Synthesis appears
+to have merged registers of equal next state there, but the cause is not yet
+established.
+
+Power at the typical corner under the workload is 131.23 mW against 130.2 mW
+in release 1.0, although the synthesized standard-cell area fell from 1.531
+to 1.424 mm2 and the placed area from 2.111 to 2.026 mm2. The breakdown by
+group has not been read yet.
 
 Spare cells and diodes
 ----------------------

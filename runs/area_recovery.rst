@@ -51,7 +51,8 @@ settings of release 1.0. Slack is at the slow corner after global placement
      - 13,757
      - +0.111 ns; -0.355 ns after global route, +0.429 ns final
    * - ``box_moments`` products as one radix-4 carry-save tree, windows
-       shifted on gated clocks (not in the build)
+       shifted on gated clocks (not taken: placement repair stopped on the
+       diode of ``ring_in``)
      - 79,798
      - 13,466
      - -0.085 ns

@@ -72,12 +72,21 @@ Verdicts
    figures: synth_cells=86781 cell_area_um2=2.0263e+06 power_mw=131.23 setup_slack_ns=0.429
      hold_slack_ns=-0.016387 timed_endpoints=59510
 
+.. code-block:: text
+
+   SIGNOFF FAIL slice_compositor_eco (not signed off): 27 passed; failed: rtl, slack, electrical;
+     not applicable: rebuilt, levels, faults, record
+   figures: cell_area_um2=2.0293e+06 power_mw=131.45 setup_slack_ns=0.33758 hold_slack_ns=-0.017344
+
+The ECO's frozen check passed: clock tree, logic, placement, outline and ports
+unchanged, with 126 cells added. The base sign-off took 32 minutes and the
+ECO's 28, on 7 cores each, one after the other.
+
 The ``--record`` runs wrote this build's figures into ``runs/signoff.csv``.
 They were not kept, because the build is not signed off, and the file still
 holds the figures of release 1.0. The base passed DRC (main rules), LVS, equivalence, antennas, the grid and IR
 checks, gate-level simulation, coverage and mutants. The interface ECO's
-sign-off showed the same electrical and hold misses (hold -0.017 ns on the
-same path).
+sign-off showed the same three misses (hold -0.017 ns on the same path).
 
 Misses of the base
 ------------------

@@ -117,4 +117,8 @@ decks need a session of their own of at least three hours.
 Release 1.2 layouts
 -------------------
 
-Not run yet.
+Not run. The 1.2 release run (commit b9ed551) wrote ``17_metal.gds`` and
+``18_eco_metal.gds``; the extra rules need about three hours on each, with
+nothing beside them, and no session has held that time yet. The digest
+checks of that run hold both layouts' base layers to the 1.1 release
+databases.

@@ -244,8 +244,9 @@ their planted input.
 Open
 ----
 
-* Release 1.2 is not signed off. Its clean ``make signoff`` of all four
-  configurations with ``--record`` and the ``--release`` runs have not run.
+* The 1.2 release run of commit b9ed551 (``runs/release.rst``) repeated this
+  build file for file and signed off both metal revisions; this record's
+  development sign-offs stand as they were.
 * The extra DRC rules have not run on the 1.2 layouts.
-* The extra DRC rules on the 1.1 interface ECO layout had not finished when
-  this record was written (``runs/extra_drc.rst``).
+* The extra DRC rules on the 1.1 interface ECO layout have not finished
+  (``runs/extra_drc.rst``).

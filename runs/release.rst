@@ -1,3 +1,160 @@
+Release 1.2 run
+===============
+
+Release 1.2 is commit b9ed551. It holds ``fused_pixel`` between beats as a
+metal-only change of both 1.1 revisions (``runs/metal_12.rst``). All four
+revisions were built from a clean clone of it into an empty build folder on
+8 threads, with nothing else running on the machine::
+
+    make signoff BUILD=build/flow SIGNOFF_FLAGS=--record FLOW_THREADS=8
+
+Each configuration then ran ``signoff run ... -j 14 --release`` alone, one
+after the other.
+
+Steps and times
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - wall time
+   * - base, synthesis to GDS, from the empty build folder
+     - 98 minutes (to detailed routing 47, repair stage 47, final and GDS 5)
+   * - interface ECO, four stages
+     - 29 minutes
+   * - ``17_metal``: digest check, change, route and lift, final, GDS
+     - 10 minutes
+   * - ``18_eco_metal``, the same steps
+     - 10 minutes
+   * - the four recording sign-offs, one after the other, ``-j 7``, with
+       the project's scripts beside them
+     - 27, 27, 28 and about 29 minutes
+   * - ``make signoff`` in all
+     - 260 minutes (15,606 s), exit 0
+   * - ``signoff run signoff/slice_compositor_metal.toml -j 14 --release``
+     - 23 minutes (1,365 s)
+   * - ``signoff run signoff/slice_compositor_eco_metal.toml -j 14 --release``
+     - 22 minutes (1,301 s)
+   * - ``signoff run signoff/slice_compositor.toml -j 14 --release``
+     - 19 minutes (1,131 s)
+   * - ``signoff run signoff/slice_compositor_eco.toml -j 14 --release``
+     - 20 minutes (1,186 s)
+
+Every stage of the base repeated the 1.1 release build: the synthesized
+netlist and the final netlist are equal byte for byte to those of the 1.1
+release run, and its final timing summary is the same (setup 0.197 ns, hold
+0.085 ns). The digest checks of both metal stages passed against the 1.1
+release databases' base layers::
+
+    base_layers: PASS 421751 instances (macro 12, filler 305566, spare 1116, other 115057) and their digests match eco/base_layers_13_final.txt
+    base_layers: PASS 421835 instances (macro 12, filler 305524, spare 1116, other 115183) and their digests match eco/base_layers_16_eco_final.txt
+
+The changed nets, spares used, lifted nets, endpoint reports and port
+summaries of both metal stages equal those of the development build m12-dev
+file for file, so the figures of ``runs/metal_12.rst`` are this run's too.
+
+Verdicts
+--------
+
+::
+
+    make signoff, base:       SIGNOFF PASS slice_compositor: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    make signoff, ECO:        SIGNOFF PASS slice_compositor_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+    make signoff, metal:      SIGNOFF PASS slice_compositor_metal: 30 passed; not applicable: lock, rebuilt, levels, record
+    make signoff, ECO metal:  SIGNOFF PASS slice_compositor_eco_metal: 30 passed; not applicable: lock, rebuilt, levels, record
+    make signoff:             exit 0 after 15606 s
+    metal, --release:         SIGNOFF PASS slice_compositor_metal: 31 passed; not applicable: lock, rebuilt, levels
+    ECO metal, --release:     SIGNOFF PASS slice_compositor_eco_metal: 31 passed; not applicable: lock, rebuilt, levels
+    base, --release:          SIGNOFF PASS slice_compositor: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    ECO, --release:           SIGNOFF PASS slice_compositor_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+The recorded figures of the base and the interface ECO equal the rows that
+``runs/signoff.csv`` held, so their rows did not change. The file takes the
+rows of both metal configurations from this run.
+
+Project scripts
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - ``17_metal``
+     - ``18_eco_metal``
+   * - base-layer digest against the 1.1 release databases
+     - PASS, 421,751 instances
+     - PASS, 421,835 instances
+   * - spares cell by cell (``check_metal_spares.tcl``)
+     - PASS, 37 used and 831 unused spares in 124 groups
+     - PASS, the same
+   * - held wires (``check_held_wires.tcl``)
+     - PASS, 114,891 unchanged nets, ``nets_rerouted=76``
+     - PASS, 115,017 unchanged nets, ``nets_rerouted=76``
+   * - clock wires, pins and die against the start
+     - clock wires unchanged; PASS 76 ports, the same die and core
+     - the same
+   * - four-state reset, scan shift, scan return of the final netlist
+     - PASS, PASS, PASS (pixels 905 and 6fa held 32 cycles)
+     - PASS, PASS, PASS
+   * - hand-off views and their check
+     - written; 48 ports within 0.05 ps of timing at three corners
+     - written; within 0.03 ps
+   * - planted faults (``make metal-faults``)
+     - the digest, spares, held wire and scan return checks each failed on
+       their fault
+     -
+
+The 1.1 revisions' scripts passed as at 1.1: views and their check, clock
+reports (macro advance 1.073 to 1.261 ns at slow), floorplan, four-state,
+scan shift, spares, the ECO's clock wires and pins, and pins against release
+1.0.
+
+The change
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``17_metal`` (base)
+     - ``18_eco_metal`` (interface ECO)
+   * - cells added, removed, resized or moved
+     - 0 (``signoff`` frozen and goals)
+     - 0
+   * - spares used
+     - 37 in 7 groups: ``spare_1_18``, ``1_19``, ``1_20``, ``2_18``,
+       ``2_19``, ``2_20``, ``3_19``
+     - the same 37
+   * - nets rerouted
+     - the 76 changed nets, 6 of them lifted to Metal2 and Metal3
+     - the 76 changed nets, 6 lifted
+   * - worst ``fused_pixel`` D pin, setup at slow, 1.1 to 1.2
+     - 7.947 to 7.091 ns
+     - 7.946 to 7.067 ns
+   * - worst ``fused_pixel`` D pin, hold at fast, 1.1 to 1.2
+     - 0.240 to 0.346 ns
+     - 0.241 to 0.342 ns
+   * - worst ``fused_*`` port at slow, 1.1 to 1.2
+     - 4.015 to 3.805 ns (``fused_pixel[10]``)
+     - 1.053 to 0.900 ns (``fused_pixel[10]``)
+   * - setup and hold WNS (``signoff`` slack)
+     - 0.194 ns, 85 ps
+     - 0.190 ns, 78 ps
+   * - power, typical corner, workload (``signoff`` power)
+     - 123.11 mW
+     - 123.25 mW
+
+Not checked
+-----------
+
+``signoff`` judged lock as not applicable in the clone, because the clone
+stands outside the project's workspace where the lock is kept; ``signoff
+lock`` passes in the project's own checkout. The kit's extra DRC rules do not
+run in a sign-off of over 10,000 cells; ``runs/extra_drc.rst`` records their
+runs of their own.
+
+
 Release 1.1 run
 ===============
 

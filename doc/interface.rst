@@ -177,8 +177,6 @@ After scan shift, ``fused_pixel`` keeps the bits that the shift left in its
 registers until the next output beat or ``rst_n``. The gates, groups and nets
 of each revision are listed in the specification (Held fused pixel).
 
-In every cycle without an output beat, all four outputs are 0.
-
 Configuration ring
 ------------------
 
@@ -258,7 +256,7 @@ Lane k (0, 1 or 2) has its fields at base 82 + 46k.
    * - 81
      - ``clear_errors``
      - 0
-     - clear the sticky errors when applied
+     - clear the sticky errors at each accepted frame flag while set
    * - base + 0
      - ``enable``
      - 1

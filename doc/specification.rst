@@ -394,9 +394,8 @@ Cadence that the sensor must keep
 * The first beat of a line comes at least (3r + 1) x Tb = 7 Tb after the last
   beat of the line before.
 * The frame flag comes at least 2 cycles after the last flush beat of the
-  frame before, or it is a ``frame_error``. You should leave at least 64
-  cycles after that beat, so that the frame before has left
-  the pipeline before your new configuration reaches the first stage.
+  frame before, or it is a ``frame_error``. A new configuration takes effect
+  correctly at any frame flag that keeps this rule.
 
 Latency
 ~~~~~~~
@@ -440,20 +439,24 @@ To complete a frame, the input stage issues every remaining beat of the frame
 as a fill beat, which carries the intensities of the last accepted beat (0 if
 no beat was accepted since reset). The first fill beat goes at the later of
 the last accepted beat plus Tf and the faulty beat's own cycle. The rest of the
-line follows at Tf, then its six flush beats. Each remaining line, and each
+line follows at Tf, then its six flush beats, also Tf apart. Each remaining line, and each
 flush line, starts at the later of the previous line's start plus Tl and the
 last issued beat plus Tf. Here Tf is the shortest interval between two real
 beats of one line in the frame (2 if none was measured), and Tl is the frame's
 shortest line period, or (W + 7) times Tf (saturating at 65535) if fewer than
 two line starts were accepted. Flush beats already under way when a fault
 arrives keep their line's Tb, and a line whose first beat is the faulty one
-starts by the line rule above. A beat during the flush beats of line H-1 is
+starts at the later of the line rule above and the faulty beat's own cycle. A beat during the flush beats of line H-1 is
 an ``extra_error``.
 
-After a fault, further beats are dropped silently, except a frame flag that
-arrives before the frame is complete, which sets ``frame_error``. A frame flag
-that also carries ``pix_line`` starts the frame (it is counted and takes the
-configuration), sets ``line_error``, is dropped, and the frame is completed
+After a fault, further beats are dropped silently until the next frame flag,
+also after the frame is complete, except a frame flag that arrives before the
+frame is complete, which sets ``frame_error``. A beat with several faults sets
+one bit, the first that applies of ``frame_error``, ``extra_error``,
+``cadence_error`` and ``line_error``. A frame flag that also carries
+``pix_line`` starts the frame (it is counted and takes the configuration),
+sets ``line_error`` after any clear that its configuration makes, is
+dropped, and the frame is completed
 from (0, 0). The first beat after reset is never an error: beats before the
 first frame flag are dropped silently.
 
@@ -529,9 +532,13 @@ Crossing to the pixel clock
 
 The configuration crosses into the pixel domain by a request and acknowledge
 handshake of toggles. The pixel side copies the hold register into a pending
-register within 4 ``clk`` cycles of the synchronized request and then toggles
-the acknowledge. While a request is outstanding, the hold register does not
-change, and a ``ring_update`` is refused and sets ``update_refused``. The
+register at the third ``clk`` edge after the ``ring_clk`` edge of the commit
+(the fourth where the request's two-stage synchronizer resolves late) and then
+toggles the acknowledge. While a request is outstanding, the hold register
+does not change, and a ``ring_update`` is refused and sets
+``update_refused``. The ring side sees the acknowledge at the second
+``ring_clk`` edge after the copy (the third where its synchronizer resolves
+late), and a ``ring_update`` from the next edge on is accepted. The
 pixel domain applies the pending copy when it accepts the next frame flag,
 never in the middle of a frame. Each unit takes the frame's parameters when
 that frame's first beat reaches it.
@@ -539,16 +546,21 @@ that frame's first beat reaches it.
 The status crosses back by a second pair of toggles. Whenever no status
 transfer is outstanding, the pixel side takes a snapshot of the status and
 toggles its request. The ring side copies the snapshot and acknowledges.
-Only the four toggles pass through synchronizers; the held words are sampled
-only while they are stable.
+A ``ring_update`` loads a snapshot taken no more than 8 ``ring_clk`` cycles
+plus 24 ``clk`` cycles before it, while both clocks run and ``rst_n`` is
+high. While ``rst_n`` is low, it loads the last snapshot from before the reset
+or the cleared status. Only the four toggles pass through synchronizers; the
+held words are sampled only while they are stable.
 
 Status
 ~~~~~~
 
 The status holds each lane's airlight in use (the A of its last started
 frame), the count of frames accepted (16 bits, wrapping) and the sticky error
-bits. The pixel-domain errors are cleared when a configuration with
-``clear_errors`` set is applied. ``update_refused`` is cleared when a
+bits. A disabled lane reports the A that the airlight rules give it for the
+frame. The pixel-domain errors are cleared at every accepted frame flag while
+the configuration that the frame takes has ``clear_errors`` set.
+``update_refused`` is cleared when a
 ``ring_update`` with ``clear_errors`` set in the ring is accepted, and by a
 ring reset.
 
@@ -589,16 +601,20 @@ synchronously. A ring reset that falls during a commit therefore either lets
 the commit finish or blocks it whole, and never leaves a partial
 configuration in the hold register. From the third ``ring_clk`` edge after
 ``ring_rst_n`` falls to the second edge after it rises, ``ring_shift`` and
-``ring_update`` are ignored. After both resets together the ring acts
-from the fifth ``ring_clk`` edge after ``ring_rst_n`` rises, because the
+``ring_update`` are ignored. After both resets together, the ring acts
+from the fifth ``ring_clk`` edge after the first of the two resets rises, and
+not before the third edge after ``ring_rst_n`` rises, because the
 synchronizer of ``ring_rst_n`` is itself held by the joint reset. The pixel
 domain keeps running on its configuration.
 
 The handshake toggles, their synchronizers, the hold register and the pending
 copy are reset only when both resets are asserted together. A reset of one
 domain alone therefore leaves both handshakes in step and never makes a false
-toggle. A transfer that is outstanding at a reset of either domain alone
-completes after that reset ends.
+toggle. A transfer that is outstanding at a reset of one domain alone is never
+lost. During ``ring_rst_n`` alone it completes as usual. The pixel side copies
+until the second ``clk`` edge after ``rst_n`` falls and again from the third
+edge after it rises, so during ``rst_n`` alone the transfer completes at one
+of those two edges or after the reset ends.
 
 Clocks, power and test
 ----------------------

@@ -223,7 +223,7 @@ power-sources: $(BUILD)/5_pdn.odb
 
 # Hand-off views of both revisions, each corner's timing view in a session of its own
 VIEW_CORNERS := slow typ fast
-VIEW_INPUTS := flow/views.tcl flow/settings.tcl
+VIEW_INPUTS := flow/views.tcl flow/view_constraints.tcl flow/settings.tcl
 STA := sta -no_init -no_splash -threads $(FLOW_THREADS) -exit
 
 # Views of one revision: name, database root, constraints folder
@@ -232,11 +232,13 @@ view_env = VIEW_REVISION=$(1) VIEW_DIR=$(BUILD)/views/$(1) VIEW_DB=$(2).odb VIEW
 define write_views
 mkdir -p $(BUILD)/logs $(BUILD)/views/$(1)
 for corner in $(VIEW_CORNERS); do \
-  $(call view_env,$(1),$(2)) VIEW_MODE=func VIEW_SDC=$(3)/func.sdc VIEW_CORNER=$$corner \
+  $(call view_env,$(1),$(2)) VIEW_MODE=model VIEW_SDC=$(3)/func.sdc VIEW_CORNER=$$corner \
   $(OPENROAD) -log $(BUILD)/logs/views_$(1)_$$corner.log flow/views.tcl || exit 1; \
 done
-$(call view_env,$(1),$(2)) VIEW_MODE=shift VIEW_SDC=$(3)/shift.sdc VIEW_CORNER=slow \
-  $(OPENROAD) -log $(BUILD)/logs/views_$(1)_shift.log flow/views.tcl
+for mode in func shift; do \
+  $(call view_env,$(1),$(2)) VIEW_MODE=$$mode VIEW_SDC=$(3)/$$mode.sdc VIEW_CORNER=slow \
+  $(OPENROAD) -log $(BUILD)/logs/views_$(1)_$$mode.log flow/views.tcl || exit 1; \
+done
 endef
 
 views: views-base views-eco
@@ -275,7 +277,7 @@ check-views-base: views-base
 check-views-eco: views-eco
 	$(call check_views,eco)
 
-# Show that the view check fails on a missing pin and a moved arc
+# Show that the view check fails on a missing pin, a moved arc and a driven clock port
 check-views-fault: views-base
 	GOOD_VIEWS=$(BUILD)/views/base BROKEN_VIEWS=$(BUILD)/views/broken tclsh tests/cases/break_views.tcl
 	! CHECK_VIEWS=$(BUILD)/views/broken CHECK_REVISION=broken $(OPENROAD) scripts/check_views.tcl > $(BUILD)/logs/check_views_broken.log
@@ -283,6 +285,14 @@ check-views-fault: views-base
 	! CHECK_VIEWS=$(BUILD)/views/broken CHECK_REVISION=broken CHECK_CORNER=slow $(STA) scripts/check_views.tcl \
 	  > $(BUILD)/logs/check_views_broken_slow.log
 	grep -F "check: FAIL pix_frame setup rise" $(BUILD)/logs/check_views_broken_slow.log
+	rm -rf $(BUILD)/views/driven && mkdir -p $(BUILD)/views/driven
+	for path in $(abspath $(BUILD))/views/base/*; do ln -s $$path $(BUILD)/views/driven/; done
+	rm $(BUILD)/views/driven/slice_compositor_slow.lib
+	$(call view_env,driven,$(BUILD)/13_final) VIEW_KEEP_CLOCK_DRIVER=1 VIEW_MODE=model VIEW_SDC=constraints/func.sdc \
+	  VIEW_CORNER=slow $(OPENROAD) -log $(BUILD)/logs/views_driven_slow.log flow/views.tcl
+	! CHECK_VIEWS=$(BUILD)/views/driven CHECK_REVISION=driven CHECK_CORNER=slow $(STA) scripts/check_views.tcl \
+	  > $(BUILD)/logs/check_views_driven_slow.log
+	grep -E "check: FAIL fused_[a-z]+(\[[0-9]+\])? clock-to-output" $(BUILD)/logs/check_views_driven_slow.log
 
 # Clock trees, floorplan and reset state of the final layout
 clock-report: $(BUILD)/13_final.odb

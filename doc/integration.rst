@@ -12,9 +12,12 @@ Views
 
 Both revisions of the block ship. The base revision has the fused output on
 the east edge. The interface ECO revision moves it to the western third of the
-north edge, with its own port budgets. ``make views`` writes each revision
-into a folder of its own, in one OpenROAD session for each corner, because
-with several corners loaded the fast view takes the slow clock-to-output.
+north edge, with its own port budgets. Release 1.2 changes both by metal
+only, so each 1.2 revision has the pins and port budgets of its 1.1 start.
+``make views`` writes the 1.1 revisions and ``make views-metal`` the 1.2
+revisions, each into a folder of its own, with each corner's timing model in
+an OpenROAD session of its own, because with several corners loaded the fast
+model takes the slow clock-to-output.
 
 .. list-table::
    :header-rows: 1
@@ -32,6 +35,13 @@ with several corners loaded the fast view takes the slow clock-to-output.
      - ``16_eco_final.odb``, ``.v``, ``.spef``, ``_slow.spef``,
        ``_fast.spef`` and ``.gds``, with ``constraints/eco/func.sdc`` and
        ``constraints/eco/shift.sdc``
+   * - metal (1.2 base)
+     - ``build/flow/views/metal``
+     - ``17_metal.odb`` and its files, with the base's constraints
+   * - eco_metal (1.2 interface ECO)
+     - ``build/flow/views/eco_metal``
+     - ``18_eco_metal.odb`` and its files, with the interface ECO's
+       constraints
 
 Every folder holds the same files.
 
@@ -56,7 +66,7 @@ Every folder holds the same files.
      - abstract with pins and obstructions of Metal1 to TopMetal1
    * - ``slice_compositor_func.sdc``, ``_shift.sdc``
      - constraints of each mode as sign-off reads them, written at the slow
-       corner
+       corner, with the driving cell on every input
    * - ``slice_compositor.pins``
      - pin order
 
@@ -64,7 +74,9 @@ The timing models hold the functional mode with ``scan_en`` and
 ``scan_mode`` at 0, so the scan ports have no arcs in them. For shift timing,
 use the netlist and parasitics with ``slice_compositor_shift.sdc``. The models
 are written without the constraints' 5% derates and output loads, so you
-apply your own derates at the top level. A clock-to-output counts from the
+apply your own derates at the top level. The models are written with no
+driving cell on ``clk`` and ``ring_clk``, so every arc starts at the pin and
+you add your own clock arrival there. A clock-to-output counts from the
 ``clk`` pin and includes the block's clock insertion delay, and a setup value
 has that delay taken off, so it can be negative, as at the ``pix_*`` inputs of
 the base revision. Each output pin carries the block's own load on that net
@@ -136,11 +148,13 @@ corner's netlist, parasitics and functional constraints in OpenSTA.
    * - timing models
      - clock-to-output of every ``fused_*`` output and setup of every
        ``pix_*`` input, rising and falling, within 2 ps of static timing
-       without derates and output load
+       without derates, output load and a driving cell on the clock ports
 
-``make check-views-fault`` removes one pin from a copy of the base abstract
-and moves one setup arc of its slow model by 5 ps, and passes only if the
-check fails on both.
+``make check-views-fault`` removes one pin from a copy of the base abstract,
+moves one setup arc of its slow model by 5 ps, and writes a slow model with
+the constraints' driving cell left on the clock ports. It passes only if the
+check fails on all three. ``make check-views-metal`` checks the 1.2
+revisions in the same way.
 
 Pins and clocks
 ---------------

@@ -1,6 +1,6 @@
 # Hand-off views
-# Each corner's timing view is written in a session of its own, because with
-# several corners loaded the fast view takes the slow clock-to-output.
+# Each corner's timing model is written in a session of its own, because with
+# several corners loaded the fast model takes the slow clock-to-output.
 source flow/settings.tcl
 set revision $::env(VIEW_REVISION)
 set corner $::env(VIEW_CORNER)
@@ -20,31 +20,38 @@ set spef_root $::env(VIEW_SPEF)
 set spef [dict get [list slow ${spef_root}_slow.spef typ $spef_root.spef fast ${spef_root}_fast.spef] $corner]
 read_spef $spef
 
-# Read the mode's constraints as sign-off reads them
-# The test controls are held by case analysis, so the functional view has no
-# scan arcs. The flow itself closed with them free.
-set ::clock_tree_built 1
-read_sdc $::env(VIEW_SDC)
-
-# Write the constraints at the timing corner
-# The port budgets name the register nearest the mean clock arrival, which can
-# differ by corner, so the constraints are written once.
-if {$corner eq $timing_corner} {
-  write_sdc -no_timestamp $views/${design}_$mode.sdc
-  puts "views: wrote $views/${design}_$mode.sdc"
-}
-if {$mode ne "func"} { exit }
-
 # Write the timing model
-# Clear the output loads and read the parasitics again before the model is
-# written. The model leaves out the constraints' loads, but parasitics reduced
-# with a load keep it until they are read again, which put its clock-to-output
-# up to 91 ps late at slow.
-set_load 0 [all_outputs]
-read_spef $spef
-write_timing_model -library_name ${design}_${revision}_$corner $views/${design}_$corner.lib
-puts "views: wrote $views/${design}_$corner.lib from $spef"
-if {$corner ne $timing_corner} { exit }
+# The test controls are held by case analysis, so the model has no scan arcs.
+# The flow itself closed with them free. The output loads are cleared and the
+# parasitics read again before the model is written. The model leaves out the
+# constraints' loads, but parasitics reduced with a load keep it until they are
+# read again, which put its clock-to-output up to 91 ps late at slow.
+set ::clock_tree_built 1
+if {$mode eq "model"} {
+  if {[info exists ::env(VIEW_KEEP_CLOCK_DRIVER)]} {
+    # Keep the clock driver only to plant a fault for the view check
+    read_sdc $::env(VIEW_SDC)
+    puts "views: clock ports keep the driving cell of $::env(VIEW_SDC)"
+  } else {
+    source flow/view_constraints.tcl
+    set undriven [read_sdc_undriven_clocks $::env(VIEW_SDC)]
+    puts "views: no driving cell on [join $undriven {, }]"
+  }
+  set_load 0 [all_outputs]
+  read_spef $spef
+  write_timing_model -library_name ${design}_${revision}_$corner $views/${design}_$corner.lib
+  puts "views: wrote $views/${design}_$corner.lib from $spef"
+  exit
+}
+
+# Write the mode's constraints as sign-off reads them
+# The port budgets name the register nearest the mean clock arrival, which can
+# differ by corner, so the constraints are written at the timing corner only.
+if {$corner ne $timing_corner} { error "views: constraints are written at $timing_corner, not $corner" }
+read_sdc $::env(VIEW_SDC)
+write_sdc -no_timestamp $views/${design}_$mode.sdc
+puts "views: wrote $views/${design}_$mode.sdc"
+if {$mode ne "func"} { exit }
 
 # Copy the layout, netlist and parasitics
 set copies [list $::env(VIEW_DB) $design.odb $::env(VIEW_GDS) $design.gds $::env(VIEW_NETLIST) $design.v \

@@ -23,8 +23,9 @@ proc finish {} {
 
 # Liberty arcs against static timing
 # With CHECK_CORNER set, this part runs in OpenSTA on the netlist, parasitics
-# and functional constraints of the views. The model is written without the
-# SDC's derates and port loads, so both are removed here too.
+# and functional constraints of the views. A model's arcs start at its clock
+# pins, without the SDC's derates and port loads, so the clock ports are timed
+# undriven and the derates and loads are removed here too.
 if {[info exists ::env(CHECK_CORNER)]} {
   set corner $::env(CHECK_CORNER)
   set tolerance_ps 2.0
@@ -35,7 +36,9 @@ if {[info exists ::env(CHECK_CORNER)]} {
   foreach library [dict get $view_corners $corner] { read_liberty $library }
   read_verilog $views/$design.v
   link_design $design
-  read_sdc $views/${design}_func.sdc
+  source flow/view_constraints.tcl
+  set undriven [read_sdc_undriven_clocks $views/${design}_func.sdc]
+  puts "check: no driving cell on [join $undriven {, }]"
   unset_timing_derate
   set_load 0 [all_outputs]
   # Read the parasitics after the load is changed, because a load set later
@@ -123,6 +126,7 @@ if {[info exists ::env(CHECK_CORNER)]} {
   set outputs [get_ports {fused_valid fused_frame fused_line fused_pixel[*]}]
   set inputs [get_ports {pix_valid pix_frame pix_line pix_slice0[*] pix_slice1[*] pix_slice2[*]}]
   set worst_difference 0.0
+  set worst_model {}
   foreach {ports kind type} [list $outputs clock-to-output rising_edge $inputs setup setup_rising] {
     foreach port $ports {
       set name [get_full_name $port]
@@ -142,6 +146,9 @@ if {[info exists ::env(CHECK_CORNER)]} {
           } elseif {[dict exists $capacitance $name]} {
             set model [table_value $values $axis [dict get $capacitance $name]]
           }
+        }
+        if {$model ne "" && (![dict exists $worst_model $kind] || $model > [lindex [dict get $worst_model $kind] 0])} {
+          dict set worst_model $kind [list $model $name $edge]
         }
         if {$model eq ""} {
           fail "$name has no $type $edge arc in ${design}_$corner.lib"
@@ -173,6 +180,10 @@ if {[info exists ::env(CHECK_CORNER)]} {
     puts [format "%-16s %-16s %9s %9s %9s %9s %7s" {*}$row]
   }
   puts ""
+  dict for {kind worst} $worst_model {
+    lassign $worst model name edge
+    puts [format "check: largest %s in the %s model %.4f ns, %s %s" $kind $corner $model $name $edge]
+  }
   if {![llength $rows]} { fail "no fused_* or pix_* ports in $design.v" }
   set message [format "%d ports at %s, largest difference %.2f ps against %.1f ps" \
     [llength $rows] $corner $worst_difference $tolerance_ps]

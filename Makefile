@@ -533,21 +533,28 @@ compare-pins-fault: $(REFERENCE)/flow/3_pins.odb $(BUILD)/16_eco_final.odb
 	grep -q "compare: FAIL fused_valid differs" $(BUILD)/logs/compare_pins_fault.log
 	@echo "compare-pins-fault: the comparison failed on the moved fused pins"
 
-# Extra DRC rules on both final layouts
+# Extra DRC rules on the final layouts
 # The rules run on one core for hours at this size, so they run once a
 # release, each revision alone, from a copy of its configuration without
 # extra_rules = false. Their decks take up to 7 GB each, so nothing else
 # runs beside them: with a sign-off beside them the memory ran out.
 EXTRA_DRC := $(BUILD)/extra_drc
+define extra_drc
+mkdir -p $(EXTRA_DRC)
+for config in $(1); do \
+  name=$$(basename $$config .toml)_extra_drc; \
+  sed '/^extra_rules = false$$/d' $$config > $(EXTRA_DRC)/$$name.toml; \
+  start=$$(date +%s); \
+  signoff run $(EXTRA_DRC)/$$name.toml --only drc -j $(SIGNOFF_CORES) --out $(EXTRA_DRC)/$$name > $(EXTRA_DRC)/$$name.log 2>&1; \
+  echo "extra-drc: $$name exit $$? after $$(( $$(date +%s) - start )) s" | tee -a $(EXTRA_DRC)/summary.txt; \
+done
+endef
+
 extra-drc: $(BUILD)/13_final.gds $(BUILD)/16_eco_final.gds
-	mkdir -p $(EXTRA_DRC)
-	for config in $(SIGNOFF_CONFIG) $(ECO_CONFIG); do \
-	  name=$$(basename $$config .toml)_extra_drc; \
-	  sed '/^extra_rules = false$$/d' $$config > $(EXTRA_DRC)/$$name.toml; \
-	  start=$$(date +%s); \
-	  signoff run $(EXTRA_DRC)/$$name.toml --only drc -j $(SIGNOFF_CORES) --out $(EXTRA_DRC)/$$name > $(EXTRA_DRC)/$$name.log 2>&1; \
-	  echo "extra-drc: $$name exit $$? after $$(( $$(date +%s) - start )) s" | tee -a $(EXTRA_DRC)/summary.txt; \
-	done
+	$(call extra_drc,$(SIGNOFF_CONFIG) $(ECO_CONFIG))
+
+extra-drc-metal: $(BUILD)/17_metal.gds $(BUILD)/18_eco_metal.gds $(METAL_SOURCE)/design.json
+	$(call extra_drc,$(METAL_CONFIG) $(ECO_METAL_CONFIG))
 
 signoff: $(BUILD)/13_final.gds $(BUILD)/16_eco_final.gds $(BUILD)/17_metal.gds $(BUILD)/18_eco_metal.gds $(METAL_SYNTH)/synth.v
 	mkdir -p $(BUILD)/logs

@@ -560,9 +560,8 @@ frame), the count of frames accepted (16 bits, wrapping) and the sticky error
 bits. A disabled lane reports the A that the airlight rules give it for the
 frame. The pixel-domain errors are cleared at every accepted frame flag while
 the configuration that the frame takes has ``clear_errors`` set.
-``update_refused`` is cleared when a
-``ring_update`` with ``clear_errors`` set in the ring is accepted, and by a
-ring reset.
+``update_refused`` is cleared when a ``ring_update`` with ``clear_errors`` set
+in the ring is accepted, and by a ring reset.
 
 Resets
 ------

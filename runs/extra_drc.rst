@@ -117,8 +117,112 @@ decks need a session of their own of at least three hours.
 Release 1.2 layouts
 -------------------
 
-Not run. The 1.2 release run (commit b9ed551) wrote ``17_metal.gds`` and
-``18_eco_metal.gds``; the extra rules need about three hours on each, with
-nothing beside them, and no session has held that time yet. The digest
-checks of that run hold both layouts' base layers to the 1.1 release
-databases.
+The layouts were rebuilt from an empty build folder at commit 8f17c36, whose
+stage inputs equal those of release 1.2 (b9ed551), and both digest checks
+passed against the 1.1 release databases. The extra rules ran with the
+recipe of ``make extra-drc-metal``, by hand, both layouts side by side with
+``-j 3`` each (one KLayout process a deck). Until 05:03 the interface ECO's
+layout build, the hand-off views and a CI run shared the machine with them,
+and the short decks ran 1.3 to 1.7 times as long as on the 1.1 base layout.
+
+Release 1.2 base (``17_metal.gds``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every short deck finished with no marker, the 93 metal rules, which cover
+the metal change, included. LU.c, LU.c1 and the well and front-end rules did
+not finish: ``signoff`` stopped both long decks at its 180-minute time-out,
+and ended with ``ERROR drc 2 of 3 items passed`` after 11,320 s (``klayout
+had not finished after 180 minutes``). On the 1.1 base layout extra0 took
+10,740 s, just inside that limit. The two decks are unchecked on this
+layout and need a run with the machine alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - deck
+     - rules
+     - time
+     - markers
+   * - extra0
+     - 194 well, implant, contact, seal ring, pad and device rules
+     - stopped at 10,800 s
+     - unchecked
+   * - extra1
+     - LU.a
+     - 881 s
+     - 0
+   * - extra2
+     - LU.d
+     - 1,920 s
+     - 0
+   * - extra3
+     - LU.d1
+     - 2,022 s
+     - 0
+   * - extra4
+     - LU.c, LU.c1
+     - stopped at 10,800 s
+     - unchecked
+   * - extra5
+     - 93 metal rules
+     - 1,019 s
+     - 0
+   * - front, wells, back
+     - main rules
+     - 807 s, 526 s, 734 s
+     - 0
+
+The digest check holds every instance of this layout to the 1.1 base
+database, whose every deck ran to the end with no marker (above), so only
+the metal change is new here, and its metal rules are clean.
+
+Release 1.2 interface ECO (``18_eco_metal.gds``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every deck that finished reported no marker, the 93 metal rules, which
+cover the metal change, included. The two long decks were stopped after
+3,188 s, so that the base's long decks could finish within the session, and
+LU.c, LU.c1 and the well and front-end rules are unchecked on this layout.
+``signoff`` ended with ``ERROR drc 2 of 3 items passed`` (the stopped decks)
+after 5,793 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - deck
+     - rules
+     - time
+     - markers
+   * - extra0
+     - 194 well, implant, contact, seal ring, pad and device rules
+     - stopped after 3,188 s
+     - unchecked
+   * - extra1
+     - LU.a
+     - 1,079 s
+     - 0
+   * - extra2
+     - LU.d
+     - 2,068 s
+     - 0
+   * - extra3
+     - LU.d1
+     - 1,739 s
+     - 0
+   * - extra4
+     - LU.c, LU.c1
+     - stopped after 3,188 s
+     - unchecked
+   * - extra5
+     - 93 metal rules
+     - 939 s
+     - 0
+   * - front, wells, back
+     - main rules
+     - 792 s, 551 s, 700 s
+     - 0
+
+The metal change adds and removes no cell, and the digest check holds every
+instance of this layout to the 1.1 interface ECO database. Its front end is
+therefore that of the 1.1 interface ECO layout, whose long decks are
+unchecked too (above).

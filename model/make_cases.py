@@ -160,6 +160,18 @@ class Builder:
         self.now = max(beats[-1]['cycle'] + 2, end) + gap_after
         return end
 
+    def follow(self, frame, config, haze, lead, gap=2):
+        # Commit the next frame's configuration lead cycles after the frame
+        # flag of frame, then start that frame gap cycles after its last
+        # flush beat.
+        update = frame['start'] + lead
+        op = self.ring_op(config, start=4 * (-(-update // 4) - 221) + 2)
+        if not frame['start'] < op['update_cycle'] < self.now - READY_MAX:
+            raise model.Ambiguous('update at cycle %d is not certain for the frame at cycle %d'
+                                  % (op['update_cycle'], self.now))
+        self.config = config
+        return self.scene_frame(haze=haze, gap_after=gap)
+
     def wait(self, cycles):
         self.now += cycles
 
@@ -785,16 +797,8 @@ def constants():
     frame = run.scene_frame(haze=60, gap_after=2)
 
     def follow(config, haze, lead):
-        # Commit the next frame's configuration lead cycles after the last
-        # frame flag, then start that frame 2 cycles after the last flush beat.
         nonlocal frame
-        update = frame['start'] + lead
-        op = run.ring_op(config, start=4 * (-(-update // 4) - 221) + 2)
-        if not frame['start'] < op['update_cycle'] < run.now - READY_MAX:
-            raise model.Ambiguous('update at cycle %d is not certain for the frame at cycle %d'
-                                  % (op['update_cycle'], run.now))
-        run.config = config
-        frame = run.scene_frame(haze=haze, gap_after=2)
+        frame = run.follow(frame, config, haze, lead)
 
     # Estimated airlights, bright after dark
     config = base.copy(w_min=200).lane(0, t0=900).lane(1, t0=40).lane(2, t0=500)
@@ -854,6 +858,28 @@ def constants():
     config = config.lane(1, t0=100, enable=1, fixed_airlight=330)
     config = config.lane(2, t0=820, enable=1, fixed_airlight=40)
     follow(config, 70, 6)
+    run.configure(base)
+    run.configure(base)
+    return run
+
+
+def lane_edges(gap=2):
+    run = Builder('lane_edges', 20)
+    run.both_resets()
+    base = small(16, 16)
+    off = base.lane(0, enable=0).lane(1, enable=0).lane(2, enable=0)
+
+    def alone(lane):
+        return off.lane(lane, enable=1)
+
+    run.configure(base)
+    run.wait(4 * 221)
+    frame = run.scene_frame(haze=150, gap_after=gap)
+
+    # No lane enabled and lanes enabled in turn, back to back
+    for config, haze, lead in ((off, 600, 2), (base, 300, 40), (alone(0), 700, 8), (off, 200, 4),
+                               (alone(2), 500, 60), (off, 90, 12), (alone(1), 650, 6)):
+        frame = run.follow(frame, config, haze, lead, gap=gap)
     run.configure(base)
     run.configure(base)
     return run
@@ -1237,12 +1263,37 @@ def held_ring_claims(run, trace):
     return report
 
 
-HELD_CLAIMS = {'held_gaps': held_gaps_claims, 'held_reset': held_reset_claims,
-               'held_lanes': held_lanes_claims, 'held_ring': held_ring_claims}
+def lane_edges_claims(run, trace):
+    # Frame edges between no lane and some lane enabled, the later frame's
+    # flag 2 cycles after the earlier frame's last flush beat
+    edges = {'off': 0, 'on': 0}
+    frames = run.system.frames
+    for earlier, later in zip(frames, frames[1:]):
+        if len(earlier.configs) > 1 or len(later.configs) > 1 or later.first_after_reset:
+            continue
+        was_on = any(lane.enable for lane in earlier.configs[0].lanes)
+        is_on = any(lane.enable for lane in later.configs[0].lanes)
+        outputs = [output for output in run.outputs if output['frame'] == earlier.index]
+        if was_on == is_on or not outputs or later.accept_cycle - outputs[-1]['complete'] != 2:
+            continue
+        last = (outputs[-1]['pixel_a'], outputs[-1]['pixel_b'])
+        if (0 not in last) if was_on else last == (0, 0):
+            edges['off' if was_on else 'on'] += 1
+    report = ('%d frames with no lane enabled 2 cycles after a frame with lanes enabled and a last pixel '
+              'other than 0, %d the other way round' % (edges['off'], edges['on']))
+    if min(edges.values()) < 3:
+        raise ClaimError(report)
+    return report
+
+
+CLAIMS = {'held_gaps': held_gaps_claims, 'held_reset': held_reset_claims,
+          'held_lanes': held_lanes_claims, 'held_ring': held_ring_claims,
+          'lane_edges': lane_edges_claims}
+HELD_CLAIMS = ('held_gaps', 'held_reset', 'held_lanes', 'held_ring')
 
 RUNS = [workload, cadence, uneven, ring, resets, sweep_both, sweep_alone, blanking,
         faults, lanes, fullwidth, extremes, constants, probe_lastline, probe_longline,
-        held_gaps, held_reset, held_lanes, held_ring]
+        held_gaps, held_reset, held_lanes, held_ring, lane_edges]
 
 
 def box_image(bright=908, background=907, dark=11):
@@ -1267,7 +1318,7 @@ def coefficient_report():
 
 
 def check_claims(run):
-    claims = HELD_CLAIMS.get(run.name)
+    claims = CLAIMS.get(run.name)
     if claims is None:
         return
     trace = run.system.trace(run.end, held=True)
@@ -1281,7 +1332,8 @@ def self_test():
     # Each claim must fail on the release 1.1 output, and the reset claims on
     # a held output that ignores rst_n
     failures = 0
-    for name, claims in HELD_CLAIMS.items():
+    for name in HELD_CLAIMS:
+        claims = CLAIMS[name]
         run = globals()[name]()
         run.build()
         print('self-test: %s: %s' % (name, claims(run, run.system.trace(run.end, held=True))))
@@ -1295,6 +1347,19 @@ def self_test():
                 failures += 1
             except ClaimError as error:
                 print('self-test: %s: %s caught (%s)' % (name, fault, error))
+
+    # The edge claim must fail with the frames 3 cycles apart
+    run = lane_edges()
+    run.build()
+    print('self-test: lane_edges: %s' % lane_edges_claims(run, None))
+    run = lane_edges(gap=3)
+    run.build()
+    try:
+        lane_edges_claims(run, None)
+        print('self-test: lane_edges: frames 3 cycles apart not caught')
+        failures += 1
+    except ClaimError as error:
+        print('self-test: lane_edges: frames 3 cycles apart caught (%s)' % error)
     print('self-test: %s' % ('PASS' if failures == 0 else 'FAIL (%d)' % failures))
     return failures
 

@@ -70,3 +70,60 @@ The last run, on a clean clone with ``make ci``, gave::
     PASS  mutants      2 of 2 items passed, 140 s
 
 Survivors 18 and 99 still need a test that catches them.
+
+Divide latency two cycles short
+-------------------------------
+
+A one-line fault in ``divider_latency`` of ``rtl/compositor_pkg.sv``,
+``(quotient_width + 1) / 2 - 1`` in place of ``+ 1``, passed every run. It
+shortens the fusion's zero-divisor delay from 7 to 5 stages, so each output
+pixel is cleared or kept by the flag of the beat 2 cycles after it. The
+weights are at least 1, so a divisor is 0 only in a frame with no lane
+enabled, and the enables change at a frame's first beat. The fault shows
+only at the last pixel of a frame whose next frame starts 2 cycles after its
+last flush beat and differs in having a lane enabled. No run held such an
+edge.
+
+The new extra run ``lane_edges`` holds three edges each way. The fault is
+kept in ``tests/cases/short_divide_delay.patch``. A copy of commit a9a4f3e
+with the new generator and cases and the patch applied gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - twelve runs of ``design.json``
+     - other extra runs
+     - ``lane_edges``
+   * - ``slice_compositor``
+     - pass (``--only bench``, 16 of 16 items)
+     - pass: ``constants``, ``probe_lastline``, ``probe_longline``
+     - fail, 6 pixels wrong
+   * - ``slice_compositor_metal``
+     - pass (``--only bench``, 16 of 16 items)
+     - pass: the three above and the four held runs
+     - fail, first at the same pixel, then the held pixel
+
+The six wrong pixels of the base run, from its coverage log::
+
+    BENCH MISMATCH lane_edges: cycle 2864: frame 0 pixel (15, 15): got 0, expected 116
+    BENCH MISMATCH lane_edges: cycle 3832: frame 1 pixel (15, 15): got 4095, expected 0
+    BENCH MISMATCH lane_edges: cycle 5768: frame 3 pixel (15, 15): got 0, expected 3241
+    BENCH MISMATCH lane_edges: cycle 6736: frame 4 pixel (15, 15): got 4095, expected 0
+    BENCH MISMATCH lane_edges: cycle 7704: frame 5 pixel (15, 15): got 0, expected 113
+    BENCH MISMATCH lane_edges: cycle 8672: frame 6 pixel (15, 15): got 4095, expected 0
+
+A pixel before a frame with no lane enabled reads 0, and a pixel of such a
+frame before one with a lane enabled reads 4095, the divider's result for a
+zero divisor. Both coverage and mutants stop with an error on the failing
+run.
+
+``signoff``'s faults check counts a fault only when an item turns from pass
+to fail. A failing extra run is an error of coverage and mutants, not a
+failed item, so the fault is not a ``[[fault]]`` of the configurations, and
+no landing checks again that ``lane_edges`` catches it.
+
+On the unchanged RTL, ``make function`` and ``make function-metal`` with the
+new run passed: bench 16 of 16 items, coverage 99.6% lines and 99.4%
+branches, mutants 28 of 30 and 18 of 20 caught, with the same four
+survivors as before.

@@ -65,9 +65,10 @@ module = "coefficient_divider"
 text = ["end else if (shifted < -18'sd32768) begin"]
 reason = "b before its clamp is at least -32742, because Sp >= 0, a <= 32767 and SI <= 25575, so the lower clamp is never taken"
 
-# Frame constants at the shortest blanking, and flush lines after a slow last line or a long line
+# Frame constants at the shortest blanking, flush lines after a slow last line or a long line,
+# and frames with and without a lane enabled back to back
 # The design check takes at most twelve bench runs, which the locked runs fill.
 [[extra_bench]]
 top = "slice_compositor_tb"
 files = ["tb/slice_compositor_tb.sv"]
-plusargs = ["+test=constants", "+test=probe_lastline", "+test=probe_longline"]
+plusargs = ["+test=constants", "+test=probe_lastline", "+test=probe_longline", "+test=lane_edges"]

@@ -89,12 +89,13 @@ text = ["end else if (shifted < -18'sd32768) begin"]
 reason = "b before its clamp is at least -32742, because Sp >= 0, a <= 32767 and SI <= 25575, so the lower clamp is never taken"
 
 # Frame constants at the shortest blanking, flush lines after a slow last line or a long line,
-# and the held pixel over gaps, resets, disabled lanes and ring traffic
+# the held pixel over gaps, resets, disabled lanes and ring traffic, and frames with and
+# without a lane enabled back to back
 # The design check takes at most twelve bench runs, which the locked runs fill.
 [[extra_bench]]
 top = "slice_compositor_tb"
 files = ["build/metal/tb/slice_compositor_tb.sv"]
-plusargs = ["+test=constants", "+test=probe_lastline", "+test=probe_longline", "+test=held_gaps", "+test=held_reset", "+test=held_lanes", "+test=held_ring"]
+plusargs = ["+test=constants", "+test=probe_lastline", "+test=probe_longline", "+test=held_gaps", "+test=held_reset", "+test=held_lanes", "+test=held_ring", "+test=lane_edges"]
 
 # The select taken from fused_valid must fail the patched bench
 [[fault]]
